@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it and were given only the requirements and the plan.
+Each row below is a fault that a worked case showed, with the fix that the specification now carries and the test or run that covers it.
+A later review of the plan added rows P1 to P4.
+"Covered by" names the check as it stands in the repository; a row whose check has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Ring macros turned by 90 degrees put their 112 Metal4 supply bars parallel to the Metal5 straps, so the straps join them only by chance, and put 0.26 um Metal2 pins on a vertical edge.
+     - serious
+     - Macros stay R0 or MX, stacked in two facing pairs with south, middle and north logic bands and 35 um side strips; partition about 755 x 1,640 um.
+     - Floorplan check in CI (macro orientation); ``signoff`` grid and macros checks and IR at the partition (first full pass, not run yet).
+   * - R2
+     - After reset a channel started at D0 = 1,955 reads positions never written, for about 860 clocks with ``beam_out_valid`` high; the macro model gives X, silicon stale data.
+     - serious
+     - A saturating count of words written since reset; older taps read as zero in RTL and model.
+     - Testbench run ``extremes`` (start at DMAX right after reset, early taps zero as the model says); gate-level runs from random starts in ``signoff`` (not run yet).
+   * - R3
+     - Disabling channel 2 with I = +12,000 froze its gated output with valid high, adding a constant 12,000 times the gain to the beam.
+     - serious
+     - Gate only read, window, Farrow and output; writes and trajectory stay on the free clock; the beam counts a channel only when its applied enable was 1 in cycles m+1 to m+9.
+     - Testbench run ``gating`` (disable and enable in mid-traffic, beam checked every cycle).
+   * - R4
+     - After an odd number of pushes a core reset alone made the core take the held word again, and a ring reset alone made it execute a write of reset values; a push during core reset overwrote held data.
+     - serious
+     - Toggle handshakes with held data; a reset never clears the other domain's flops; each side masks its detector while the other domain is in reset; transfers during core reset or while busy are refused with err; each reset lasts at least four ``ring_clk`` cycles.
+     - Testbench run ``resets`` (each reset alone in every cycle of a transfer) and run ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings (not run yet).
+   * - R5
+     - Two queue macros left a strip of 33 to 63 um in a 210 um band, where about 600 scan flops, the ring slave and hold cells needed 85 to 161% of the 50% budget.
+     - serious
+     - Band of about 300 um with a 140 um strip under the queue macros; partition scan ports on the south edge; die about 3,120 x 2,000 um.
+     - Top placement on the 300 um band with its utilization and global-route overflow recorded in ``runs/`` (not run yet).
+   * - R6
+     - A start from D = 0 to D0 = 1,000.25 advances the read by 2 − 1,000, so p − 1 is not in the previous read and an accumulated pointer stays 1,000 samples off; a rate of 1.5 samples a clock gives advances of 0.
+     - moderate
+     - p computed afresh every clock; d1 clamped below one sample a clock; tap p − 1 zero with the jump event when it was not read; arming loads D0 before the epoch.
+     - Testbench runs ``segments`` (first start, non-continuous D0, restart after underrun) and ``extremes`` (rate beyond one sample a clock).
+   * - R7
+     - A registered ``rst_n`` at the band and the partition let ``ch_in_ready`` fall two edges late, so two words per channel were accepted in reset.
+     - moderate
+     - ``rst_n`` goes from the top's synchronizer straight to every partition flop.
+     - Testbench check that ``chK_in_ready`` is low in the first clock of every reset, in every run; recovery and removal timing in ``signoff`` (not run yet).
+   * - R8
+     - At zero delay the pair (2k, 2k+1) needs samples up to 2k+2, written one clock after word k, so the read is one clock later than the table showed.
+     - moderate
+     - Latency table corrected to 18 clocks with the look-ahead stage; 2 clocks spare against the limit of 20.
+     - Testbench figure ``latency_cycles`` against the model's latency, at integer crossings and ring wrap.
+   * - R9
+     - DIN hold is 1.034 ns at the slow corner (0.396 ns fast); with 0.26 ns clock-to-output and the SRAM clock 0.4 ns early, all 128 DIN pins of a partition missed hold by 0.43 ns, and the queue macros had no early branch.
+     - moderate
+     - Every SRAM, the queue macros included, on an early clock branch about 0.8 ns ahead at the slow corner; delay cells for the rest.
+     - Clock plan in ``doc/plan.rst``; hold at both corners in ``signoff`` and the skew script's measured offset (first full pass, not run yet).
+   * - P1
+     - With Dint = 10 and frac = 0.25 the window p − 1 to p + 2 centred on p to p + 1 gives x(p + 0.25), a delay of 9.75, and the delay jumps by two samples as D crosses 11; a model written from the same text agrees, so the tests pass.
+     - serious
+     - Polyphase j interpolates at 2m + j − D on the taps a + 1 to a − 2 with a = 2m + j − Dint, evaluated from a towards a − 1, so frac = 0 returns tap a exactly; window and latency unchanged.
+     - Model test against a floating-point delay-and-sum; testbench case at D = 10.25 and across D = 11.
+   * - P2
+     - A ring reset that clears core-side synchronizer flops asynchronously while ``clk`` runs makes their XOR pulse, so the queue's write enable can take an invented push or go metastable; a reset between the two row writes of a push zeroes the second row.
+     - serious
+     - Held data without reset; toggles reset only in their own domain; the other domain's reset synchronized and used to mask and track synchronously; the toggle has one flop more than that reset synchronizer.
+     - Testbench run ``resets``; ``signoff`` crossings (not run yet). Zero-delay simulation cannot show the asynchronous pulse itself, so the structure is the proof.
+   * - P3
+     - A push to a full queue had no outcome: waiting locks the ring out (the arm that would free a slot is refused), not waiting overwrites an unplayed segment.
+     - moderate
+     - The handshake always completes; the segment is dropped, the queue unchanged, the drop bit and sticky flag set; occupancy readable in STATE.
+     - Testbench run ``segments`` (33rd push).
+   * - P4
+     - After an underrun a late segment restarts the channel with no time reference, so it never realigns with the other three.
+     - moderate
+     - On underrun the delay holds, the queue is flushed and pushes are dropped until STOP; software then reloads, arms and starts the channel with the next epoch.
+     - Testbench run ``segments`` (underrun, drop, STOP, push, arm, epoch).

@@ -1,0 +1,388 @@
+Iguazu-TTD specification
+========================
+
+Iguazu-TTD delays four subarray channels by programmed, slowly moving amounts and sums them into one beam.
+Every core clock each channel takes one word of two complex samples, writes it into a ring of 2,048 samples and reads back the window that its current delay needs.
+Two cubic Lagrange interpolators per component (one per polyphase) apply the fractional part of the delay, and the top adds the four channels, scales the sum by the beam gain and rounds it to 16 bits.
+The block runs on one core clock of 115 MHz and gives two beam samples per clock (230 MS/s) without stalls.
+
+The block is built in IHP SG13G2 with the two-port SRAMs of the kit's current release.
+It is split into four identical hardened partitions (``ttd_channel``, instances ``u_channel0`` to ``u_channel3``) under the top ``iguazu_ttd``.
+The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
+Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
+This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
+
+Conventions
+-----------
+
+- A sample is 32 bits: I in bits 15:0 and Q in bits 31:16, each a 16-bit two's complement number.
+  A word is two samples: sample 2n in bits 31:0 and sample 2n+1 in bits 63:32.
+- Cycle n is the clock period in which the inputs of cycle n are presented at the ports.
+  E(n) is the rising edge that ends cycle n.
+  A register loaded at E(n) holds its new value during cycle n+1.
+- Word m of a channel is the input word presented in cycle m, counted from 0 after each core reset.
+  Word 0 is the word presented in the first cycle in which ``chK_in_ready`` is high.
+  The ring positions of word m are 2m and 2m+1.
+- Beam word m is the output word whose zero-delay samples come from input word m.
+- ``FRAC_BITS`` (F below) is the fractional-delay resolution, set in ``rtl/ttd_pkg.sv``.
+  The range 8 to 12 is allowed and throughput does not depend on it.
+- ``>>>`` is an arithmetic shift right (floor division by a power of two), ``clamp(x, lo, hi)`` limits x to the closed interval.
+
+Data path of one channel
+------------------------
+
+Input and ring write
+~~~~~~~~~~~~~~~~~~~~
+
+``ch_in_ready`` is high whenever the partition is out of reset.
+The input register captures every word at E(m), whether or not ``ch_in_valid`` is high.
+A word presented with ``ch_in_valid`` low is written as zeros and raises the channel's underflow event.
+So the write position advances by two samples every clock, and the four channels stay aligned to the clock.
+
+The ring holds 2,048 samples in four banks of one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` each.
+Sample position q lives in bank q mod 4 at address (q div 4) mod 512.
+Port A writes and port B reads.
+Word m is written at E(m+1) into banks 0 and 1 (m even) or banks 2 and 3 (m odd), at address (m div 2) mod 512.
+
+The macros power up with arbitrary contents and a reset does not clear them.
+A saturating count of words written since reset therefore marks the valid part of the ring, and every window tap at a position below 0 (written before the reset, or never) reads as zero.
+
+Delay and window
+~~~~~~~~~~~~~~~~
+
+Each beam word m has one delay D(m) = Dint(m) + frac(m) for both polyphases, with Dint an integer 0 to 1,955 and frac an F-bit fraction f(m)/2^F.
+Polyphase j (0 or 1) of word m interpolates at the point (2m + j − D(m)).
+With a = 2m + j − Dint(m), it uses the four taps
+
+==========  ================  ==================
+tap         position          Lagrange node
+==========  ================  ==================
+ym1         a + 1             −1
+y0          a                 0
+y1          a − 1             1
+y2          a − 2             2
+==========  ================  ==================
+
+and evaluates the cubic through them at v = frac(m), measured from a towards a − 1.
+At frac = 0 the output is the sample at a exactly, so a delay of D = 0 returns every input sample unchanged.
+As D rises through an integer the output moves continuously, because the point a − frac does.
+
+Together the two polyphases need the five positions p − 1 to p + 3 with p = 2m − 1 − Dint(m).
+Every clock each bank is read once: the four positions p to p + 3, one per bank, at address ((p div 4) + 1) mod 512 for banks below p mod 4 and (p div 4) mod 512 for the others.
+p is computed afresh every clock from registered values (never accumulated), so a jump in D cannot leave it wrong.
+Position p − 1 is taken from the previous clock's read, which holds it whenever Dint(m) − Dint(m−1) lies between −2 and +1.
+Otherwise (a jump in the delay, for example at an arm or at a segment whose D0 does not continue the last) tap y2 of polyphase 0 reads as zero for that word and the channel's jump event is raised.
+
+The read for word m is made at E(m+4).
+The write at that edge is word m+3 (positions 2m+6 and 2m+7) and the newest position read is 2m+2 − Dint, written at E(m+2).
+A read and a write of the same position at one edge would need Dint between 2,040 and 2,044, and a read of an overwritten position Dint of 2,042 or more; both lie beyond DMAX = 1,955.
+The testbench asserts at zero delay and at DMAX that no bank is read and written at the same address at one edge.
+
+Read data are captured at E(m+5) by flops beside the DOUT pins, with no logic between.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+Four real units per channel (I and Q of each polyphase) evaluate the cubic in Horner form on integers.
+With the taps as signed 16-bit values and f the F-bit fraction:
+
+.. code-block:: text
+
+   C3 = y2 - ym1 + 3*(y0 - y1)
+   C2 = 3*(ym1 + y1) - 6*y0
+   C1 = 6*y1 - 3*y0 - 2*ym1 - y2
+   C0 = 6*y0
+   h2 = (C2 << 3) + ((C3 * f) >>> (F - 3))
+   h1 = (C1 << 3) + ((h2 * f) >>> F)
+   h0 = (C0 << 3) + ((h1 * f) >>> F)
+   y  = (h0 * 43691 + 2**19) >>> 20
+
+The coefficients are six times those of the Lagrange cubic, h0 is 48 times the interpolated value, and 43691 / 2^20 is 1/24 to within 8 ppm.
+The output y is therefore the interpolated sample in units of half an input LSB, an 18-bit two's complement number.
+It cannot overflow, since the cubic's weights sum in magnitude to at most 1.25 for v in [0, 1).
+Intermediate widths are C3 19 bits, C2 and C1 20, C0 19, h2 24, h1 25 and h0 26 bits, all signed.
+The unit is pipelined to one multiply-add per stage (coefficients, h2, h1, h0, scaling).
+
+Trajectory
+~~~~~~~~~~
+
+The delay follows cubic segments, each given by its initial delay and forward differences and advanced once a clock by a chain of integrators (the thesis on a numerical integrator by the Euler method and the Taylor series, section 3.5).
+A segment is 128 bits:
+
+=========  ======  ===========================================================
+bits       field   meaning
+=========  ======  ===========================================================
+31:0       D0      initial delay, unsigned, LSB 2^-21 sample (11 integer bits)
+63:32      d1      first difference, signed, LSB 2^-29 sample per clock
+85:64      d2      second difference, signed, LSB 2^-45 sample per clock²
+107:86     d3      third difference, signed, LSB 2^-61 sample per clock³
+127:108    LEN     number of steps (words) the segment runs; 0 is taken as 1
+=========  ======  ===========================================================
+
+The integrators are D (40 bits, unsigned, LSB 2^-29), d1 (48 bits, signed, LSB 2^-45), d2 (44 bits, signed, LSB 2^-61) and d3 (22 bits, LSB 2^-61).
+A segment load sets
+
+.. code-block:: text
+
+   D  = clamp(D0 << 8, 0, DMAX)
+   d1 = clamp(d1 << 16, -R, R)
+   d2 = d2 << 16
+   d3 = d3
+
+with DMAX = 1955 << 29 and R = 2^45 − 1 (just under one sample a clock).
+Each step then gives the next word's values
+
+.. code-block:: text
+
+   D'  = clamp(D + (d1 >>> 16), 0, DMAX)
+   d1' = clamp(d1 + (d2 >>> 16), -R, R)
+   d2' = d2 + d3
+
+Step i of a segment applies to the i-th word after the segment's first, and the segment's first word uses the loaded values.
+Dint is D bits 39:29 and f is D bits 28:(29 − F).
+Whenever a clamp limits D the clamp-delay event is raised, and whenever it limits d1 the clamp-rate event.
+d2 cannot overflow within a segment of up to 2^20 steps.
+
+Because d1 stays below one sample a clock, Dint changes by at most one from word to word inside a segment, and no read ever stalls.
+Rounding error never carries from one segment to the next, because every boundary reloads all four integrators.
+The trajectory is computed ahead of the read, so its own pipeline adds no latency.
+
+Channel states
+~~~~~~~~~~~~~~
+
+Each partition runs a small state machine, reported on ``sts_state``.
+
+==========  =====  ==========================================================================
+state       code   behaviour
+==========  =====  ==========================================================================
+IDLE        0      D holds, d1 = d2 = d3 = 0. State after reset, with D = 0.
+ARMED       1      the first segment is loaded and D = its D0 holds, waiting for the start.
+PLAYING     2      segments run one after another.
+UNDERRUN    3      a boundary came with no next segment; D holds, pushes are discarded.
+==========  =====  ==========================================================================
+
+- ARM in IDLE loads the segment held in the partition's next-segment register and enters ARMED.
+  With that register empty the arm is ignored.
+  ARM in any other state is ignored.
+  The load is a jump of the delay unless D0 continues D, so arming is normally done with the channel disabled or before the first enable.
+- The start pulse (from the time base) takes ARMED to PLAYING.
+  The segment's first word is word k + 16, where ``epoch`` was presented in cycle k.
+- At the end of a segment the next segment, when the partition holds one, is loaded for the following word.
+  Otherwise D keeps the value of the step after the last one, d1, d2 and d3 become zero, the underrun event is raised and the state becomes UNDERRUN.
+- STOP takes any state to IDLE: D holds, d1, d2 and d3 become zero, the next-segment register is emptied and the top flushes the channel's queue.
+- In UNDERRUN a segment arriving at the partition is discarded.
+  The top discards pushes to that channel until a STOP.
+  After the STOP, software pushes new segments, arms the channel and starts it with the next epoch.
+
+Beam unit
+~~~~~~~~~
+
+Each channel's output is masked by its applied enable ``en`` (see the time base).
+Channel c counts in beam word m if and only if its applied enable was 1 in each of the cycles m+1 to m+9.
+This covers every gated stage of the channel's pipeline, so a disabled channel's frozen output never reaches the beam and a re-enabled channel is counted only once its pipeline holds current samples.
+
+For each of the four components (I and Q of both samples) the beam unit forms
+
+.. code-block:: text
+
+   S = sum over counted channels of y          (20 bits, signed)
+   P = S * G                                   (G the applied gain, unsigned, LSB 2^-14)
+   beam = saturate16(round_half_even(P / 2^15))
+
+G = 0x4000 (1.0) gives the plain sum of the channels in input LSBs.
+Round half to even takes q = P >>> 15 and the remainder r = P − (q << 15), and adds one to q when r > 2^14, or when r = 2^14 and q is odd.
+The result is then limited to −32,768 and 32,767.
+Beam word m uses the gain applied in cycle m+14.
+``beam_out_valid`` is high for beam word m when at least one channel counts in it, and the data are zero when none does.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in clocks from the edge at which a channel input word is sampled to the edge at which the beam output word with the same zero-delay samples is sampled, beyond the programmed delay.
+Beam word m is presented on ``beam_out_data`` in cycle m+18.
+
+=====  ==============  ===================================================================
+edge   stage           content
+=====  ==============  ===================================================================
+E(m)   input           partition input register
+m+1    write           ring write of word m
+m+2    look-ahead      word m+1 (samples up to 2m+3) is written
+m+3    read offset     read addresses registered beside the macros
+m+4    read            bank read of p to p+3
+m+5    window          DOUT flops
+m+6    Farrow 1        tap order, p−1 selection and zero masks, coefficients
+m+7    Farrow 2        h2
+m+8    Farrow 3        h1
+m+9    Farrow 4        h0
+m+10   Farrow 5        scaling by 1/24
+m+11   partition out   ``smp_out_data`` register
+m+12   sum 1           band register of ``smp_out_data``
+m+13   sum 2           masked four-channel sum
+m+14   gain 1          partial products
+m+15   gain 2          product
+m+16   round           round half to even
+m+17   out             saturation and ``beam_out_data`` register
+=====  ==============  ===================================================================
+
+The total is 18 clocks, the figure that the modem was planned on, within the limit of 20.
+The look-ahead clock exists because the pair (2m, 2m+1) needs positions up to 2m+2, which arrive with word m+1.
+The reference model fixes the exact figure and the testbench measures it at integer crossings and at the ring wrap.
+
+Top level
+---------
+
+Segment queue
+~~~~~~~~~~~~~
+
+The queue holds 32 segments per channel in two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` side by side, so each row is 64 bits.
+Row address {channel, slot, half} has 8 bits, and a segment is two rows (half 0 holds bits 63:0).
+Port A writes pushes and port B reads segments for the partitions.
+A push writes both rows in consecutive clocks, and the segment counts in the channel's occupancy only once both are written, so a read never meets a half-written segment.
+A read and a write of one row in one cycle cannot occur: a channel's write slot is never a slot that holds an unread segment.
+
+A push to a channel whose queue holds 32 segments, or whose partition is in UNDERRUN, is discarded and leaves the queue unchanged.
+It completes its handshake with the drop bit and raises the channel's sticky drop flag, so the control ring is never locked out.
+
+Each partition holds one segment in its next-segment register.
+The top sends a segment over ``seg_data`` with a one-clock ``seg_valid`` pulse when the partition has room, and the partition returns a one-clock ``seg_ready`` pulse each time the register is emptied (at an arm, a boundary, a STOP, or a discard in UNDERRUN).
+The four channels share the read port in turn.
+A segment is handed over within 16 clocks of its push completing or of the partition's register emptying, whichever is later, so segments of at least 16 steps play without underrun when each is pushed 16 clocks before its predecessor ends.
+
+Time base and applied registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enables and the beam gain are double-buffered.
+Software writes ``ENABLE`` and ``GAIN``, and each ``epoch`` pulse copies them into the applied registers: with ``epoch`` presented in cycle k, the applied values change from cycle k+2 on.
+The same ``epoch`` sends the start pulse to every partition, so each ARMED channel plays its first segment from word k+16.
+An ``epoch`` during playback applies the buffered registers and starts the channels that are ARMED at that moment; playing channels are not touched.
+``epoch`` is ignored while the core is in reset.
+
+Through bus
+~~~~~~~~~~~
+
+``thru_in`` passes two register stages to ``thru_out`` and nothing else, so its latency is exactly two clocks.
+These registers have no reset, so the front-end's bus keeps flowing while our core is in reset.
+
+Control ring and register file
+------------------------------
+
+The control ring carries 8-bit bytes with a frame bit on its own clock ``ring_clk`` (20 MHz), asynchronous to ``clk``.
+The slave forwards every byte eight ``ring_clk`` cycles after it arrives and answers the frames addressed to it, as ``doc/interface.rst`` specifies.
+Registers that configure the core live in the core domain; the three segment staging registers and the ring status register live in the ring domain.
+Reaching a core register or pushing a segment is a transfer between the domains.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Exactly two handshakes cross, one each way, and both carry held data qualified by a toggle.
+
+- Request (ring to core): the ring side holds the command, address and 128 data bits in registers and then inverts its request toggle.
+  The core side passes the toggle through three flops, and a change between the third flop and a last-seen flop starts the transfer.
+  The core copies the held data in the clock after the change.
+- Response (core to ring): the core holds the read data and the drop bit and inverts its response toggle, and the ring side detects the change the same way.
+- The held-data registers have no reset.
+  A toggle is reset only by its own domain's reset.
+- Each side synchronizes the other domain's reset state with two flops (``ring_rst`` into ``clk``, the core's reset into ``ring_clk``).
+  While the other domain is in reset the receiving side masks the change detector and keeps its last-seen flop equal to the third flop, synchronously, so a toggle that returns to zero in a reset is never taken for a transfer.
+  The toggle has one flop more than the reset synchronizer, so the mask is in place no later than the toggle's change.
+- No flop of a running domain is cleared asynchronously by the other domain's reset.
+  A reset of one domain alone therefore can neither replay nor invent a transfer, and it creates no pulse or metastable value in the other domain.
+
+The ring side refuses a new transfer (error bit) while the core is in reset, as it sees it, or while its previous transfer is outstanding.
+A transfer outstanding when the ring side sees the core enter reset ends with the error bit.
+A transfer that was outstanding when the ring domain was reset may or may not have taken effect in the core, and its response is never delivered.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
+The core synchronizer drives every top core flop and, straight, every partition flop, so ``chK_in_ready`` falls in the clock in which ``rst_n`` is asserted.
+In ``shift`` mode ``test_mode`` bypasses both synchronizers, so the scan chains see the reset pins directly.
+
+Both clocks must run throughout a reset.
+Each reset must last at least four ``ring_clk`` cycles (200 ns) and at least four ``clk`` cycles.
+Four ring cycles let the ring side see a core reset through its two-flop synchronizer with a metastable first flop, and abort an outstanding transfer before the core comes back.
+They also cover the ring domain's own synchronizer and the core's view of a ring reset, which needs three ``clk`` cycles.
+
+Clock gating
+~~~~~~~~~~~~
+
+A disabled channel's read, window, Farrow and output stages stop: their registers sit behind one ``sg13g2_slgcp_1`` clock gate (test enable on ``scan_en``) and the bank read enables fall.
+The write position, the ring writes and the trajectory stay on the free clock, so a channel that is enabled again reads current samples at its current delay.
+``smp_out_valid`` is computed on the free clock, so it falls at once when the channel is disabled.
+
+Scan
+~~~~
+
+Full scan, one clock domain a chain, chains of at most 900 flops: four in each partition, four core chains and one ring chain in the top.
+The partitions' chains reach top ports (``scan_in[4K+i]``, ``scan_out[4K+i]`` for chain i of partition K) and the top's own are bits 16 to 20.
+No chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+The plan placed each ring in two two-port 1024x32 macros.
+The current release withdraws that shape, and the set-up script removes ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` from the macro list at build time, so nothing can link it.
+Each ring moves to four 512x32 macros and keeps its full depth of 2,048 samples (8.9 us at 230 MS/s, against 8.5 us of programmed delay).
+Each macro sits behind a wrapper that ties the BIST inputs off, the bit masks to ones and ``A_DLY`` and ``B_DLY`` to 1.
+
+The 512x32 macro reads in 6.56 ns at the slow corner (3.90 ns typical).
+With 5% derate and 0.26 ns of uncertainty, 1.3 ns of the 8.695 ns period is left for wire and the capture flop, so only a wire may follow DOUT.
+Its inputs need up to 1.03 ns of hold at the slow corner on DIN (0.85 ns on the address) and 0.40 ns at the fast one, against a flop clock-to-output of 0.26 ns.
+
+Clock plan
+----------
+
+``clk`` enters at the north edge in the centre.
+The top's tree runs east and west along the band and feeds the band registers and one ``clk`` pin on each partition's north edge.
+Inside a partition the tree runs down the macro side strips to the three logic bands.
+
+Every SRAM, the queue macros included, is clocked about 0.8 ns ahead of the register leaves at the slow corner by an early branch of its tree.
+The macros' input setup is negative or below 0.5 ns, so they can afford it, and the read path gains the same 0.8 ns.
+Delay cells on the SRAM inputs cover the rest of the DIN hold.
+The project's skew script measures the offset at each corner.
+
+``ring_clk`` has its own small tree at the west end of the band.
+
+Floorplan
+---------
+
+The die is about 3,120 x 2,000 um (1.56:1).
+
+- The four partitions (about 755 x 1,640 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20 um apart.
+  Each takes its channel straight from the south pins below it and sends its samples straight north.
+- A band of about 300 um above them runs the width of the die and holds all the top's own logic.
+  The ring slave, the reset synchronizers and the time base sit at the west end by their pins.
+  The two queue macros stand side by side along the band's north edge with their pins facing down, over a strip of about 140 um for logic and the east-west buses.
+  The beam unit sits in the centre under the ``beam_out`` pins.
+  The through bus crosses from west to east with its two stages at about one third and two thirds of the width.
+  No top signal runs in the channels between partitions.
+- Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
+  From south to north: a south band of about 60 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of about 130 um (banks 1 and 2), bank 2 in R0, bank 3 in MX, and a north band of about 540 um (bank 3, window, Farrow units, trajectory, segment register, output register).
+  Strips of about 35 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 200 wires).
+
+Sizes are derived as follows.
+
+- Partition width: macro width 685.49 um plus two 35 um strips gives 755 um.
+- Partition height: 60 + 4 x 219.77 + 130 + 540 um of bands and macros, plus margins, gives about 1,640 um.
+- Die: four partitions and three 20 um channels give 3,080 um, plus the core margin 3,120 um; 1,640 um plus the 300 um band and margins gives 2,000 um.
+- Utilization: the partitions start at 52% of their free area (core less macros and halos) and the top's own logic at 50% of the band's free area.
+  The first synthesis sets the final sizes, recorded in ``runs/``.
+
+Power and layers
+----------------
+
+- Partition: Metal1 rails, Metal4 straps over the logic bands and side strips, and Metal5 straps across the whole partition.
+  The Metal5 straps cross the macros' vertical Metal4 bars (``VDD!``, ``VDDARRAY!``, ``VSS!``) and are the partition's supply pins.
+  Signals route on Metal1 to Metal5.
+- Top: Metal1 rails, Metal4 and Metal5 straps in the band, and TopMetal1 straps over the whole die joining the partitions' Metal5 pins.
+  The chip's TopMetal2 grid lands on our TopMetal1; nothing is drawn on TopMetal2.
+- The 3% static drop is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
+
+Delay range and rate limits
+---------------------------
+
+- Programmed delay 0 to 1,955 samples (8.5 us at 230 MS/s); D is clamped to that range.
+- Delay rate below one sample a clock in magnitude; d1 is clamped to it.
+- Resolution 2^-F of a sample in the interpolator, 2^-29 in the integrators.
+- Segment length 1 to 2^20 − 1 steps (0 is taken as 1); at least 16 steps for a gap-free hand-over.
