@@ -1,6 +1,6 @@
 // Sizes shared by the Iguazu-TTD partition and top.
 package ttd_pkg;
 
-  localparam int FRAC_BITS = 10; // fractional-delay resolution, 8 to 12
+  localparam int FRAC_BITS = 8;  // fractional-delay resolution, 8 to 12
 
 endpackage

@@ -1,0 +1,77 @@
+{
+  "top": "ttd_channel",
+  "files": [
+    "rtl/ttd_pkg.sv",
+    "rtl/ttd_sram_512x32.sv",
+    "rtl/ttd_clock_gate.sv",
+    "rtl/ttd_read_address.sv",
+    "rtl/ttd_window.sv",
+    "rtl/ttd_trajectory.sv",
+    "rtl/ttd_interpolator.sv",
+    "rtl/ttd_farrow.sv",
+    "rtl/ttd_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "iguazu_ttd_tb",
+    "files": [
+      "rtl/ttd_sync.sv",
+      "rtl/ttd_reset_sync.sv",
+      "rtl/ttd_sram_256x32.sv",
+      "rtl/ttd_thru_stage.sv",
+      "rtl/ttd_band.sv",
+      "rtl/ttd_time_base.sv",
+      "rtl/ttd_beam.sv",
+      "rtl/ttd_queue.sv",
+      "rtl/ttd_core_regs.sv",
+      "rtl/ttd_ring_slave.sv",
+      "rtl/iguazu_ttd.sv",
+      "tb/ttd_bench_pkg.sv",
+      "tb/ttd_ring_master.sv",
+      "tb/iguazu_ttd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ttd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ttd_channel/config.mk",
+    "sdc": [
+      "constraints/ttd_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_samples_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Numerical integrator by the Euler method and the Taylor series (thesis), section 3.5"
+    ]
+  }
+}
