@@ -24,24 +24,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "iguazu_ttd_tb",
-    "files": ["tb/ttd_bench_pkg.sv", "tb/ttd_ring_master.sv", "tb/iguazu_ttd_tb.sv"],
+    "files": [
+      "tb/ttd_bench_pkg.sv",
+      "tb/ttd_ring_master.sv",
+      "tb/iguazu_ttd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=crossings +seed=2",
+      "+test=window +seed=3",
+      "+test=extremes +seed=4",
+      "+test=segments +seed=5",
+      "+test=gating +seed=6",
+      "+test=ring +seed=7",
+      "+test=resets +seed=8",
+      "+test=sweep_core +seed=9",
+      "+test=sweep_ring +seed=10"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ttd_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "ttd_channel"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "ttd_channel"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/iguazu_ttd/config.mk", "sdc": ["constraints/iguazu_ttd.sdc"]},
-  "goal": {"figure": "bench_beam_samples_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Numerical integrator by the Euler method and the Taylor series (thesis), section 3.5"]}
+  "flow": {
+    "config": "flow/iguazu_ttd/config.mk",
+    "sdc": [
+      "constraints/iguazu_ttd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_samples_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Numerical integrator by the Euler method and the Taylor series (thesis), section 3.5"
+    ]
+  }
 }

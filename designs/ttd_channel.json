@@ -48,7 +48,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=crossings +seed=2",
+      "+test=window +seed=3",
+      "+test=extremes +seed=4",
+      "+test=segments +seed=5",
+      "+test=gating +seed=6",
+      "+test=ring +seed=7",
+      "+test=resets +seed=8",
+      "+test=sweep_core +seed=9",
+      "+test=sweep_ring +seed=10"
     ],
     "instance": "dut.u_channel0"
   },

@@ -108,7 +108,9 @@ The ring is a chain of slaves on ``ring_clk``.
 Every byte and frame bit that enters on ``ring_in_*`` leaves on ``ring_out_*`` exactly eight ``ring_clk`` cycles later, changed only as described here.
 
 A frame is eight bytes B0 to B7 with ``ring_in_frame`` high, following at least one cycle with ``ring_in_frame`` low.
-A frame cut short is forwarded as it came; if it ended before B6 arrived, nothing is carried out.
+A frame cut short is forwarded as it came, B0 included.
+If it ended before B6 arrived, no write or push is carried out; a read is sent once B2 has arrived, changes nothing, and keeps the slave busy until its response.
+A write or push cut after B6 is carried out, but no status byte returns.
 Bytes beyond B7 while ``ring_in_frame`` stays high are forwarded unchanged.
 
 ======  =========================================================================================
@@ -125,7 +127,7 @@ A non-target forwards B1 to B7 unchanged, so a frame that reaches no target retu
 The target forwards B1 and B2 unchanged, replaces B3 to B6 for a read (with the read data, or zeros if the read was refused) and forwards them unchanged for a write, and replaces B7.
 
 - ack: the access was carried out.
-- err: the access was refused, because the core was in reset as the ring side sees it, a transfer was outstanding, or a transfer's response came too late for this frame. Nothing was changed.
+- err: the access was refused, because the core was in reset as the ring side sees it or a transfer was outstanding, and nothing was changed; or the transfer's response came too late for this frame, in which case the core may still carry it out.
 - drop: a segment push completed, but the queue discarded the segment (queue full, or channel in UNDERRUN).
 
 A core read is sent to the core once B2 has arrived, and a write or push once B6 has.
@@ -153,8 +155,9 @@ address  name          domain    access  content
 =======  ============  ========  ======  =======================================================================
 
 Every other address is a core register that reads as zero and ignores writes.
+A write to a read-only register (ID, APPLIED, STATE, RING_STATUS) is answered with ack and changes nothing.
 A ring-domain register is carried out at once, without a transfer; a write to one is refused while a transfer is outstanding, because the staging registers are the push's held data.
-Reset values: core registers 0 except GAIN; the staging registers have no reset and hold arbitrary data until written.
+Reset values: core registers 0 except GAIN, so APPLIED reads 0 (gain included) until the first ``epoch``; the staging registers have no reset and hold arbitrary data until written.
 Queue occupancy counts complete segments in the top's queue, not the one held in the partition's next-segment register.
 
 Outcomes where requests meet
@@ -163,7 +166,7 @@ Outcomes where requests meet
 =====================================================  ======================================================================================
 case                                                   outcome
 =====================================================  ======================================================================================
-ring read and write of one bank address at one edge    cannot occur for any delay up to DMAX (read offset K = 7 positions); the testbench asserts it
+ring read and write of one bank address at one edge    cannot occur for any delay up to DMAX (read offset K = 7 positions); an assertion in the bank wrapper checks it
 queue read and write of one row at one edge            cannot occur: a push writes a slot that holds no unread segment
 push to a full queue (32 segments)                     discarded; queue unchanged; handshake completes with ack and drop; sticky drop flag set
 push to a channel in UNDERRUN                          as for a full queue
@@ -189,7 +192,8 @@ Resets
 ================  ======================================================================================================
 reset             what it does alone
 ================  ======================================================================================================
-``rst_n``         Resets every core flop of the top and the partitions: register file, queue pointers, time base, beam
+``rst_n``         Resets every core flop of the top and the partitions but the crossing's synchronizers and held data:
+                  register file, queue pointers, time base, beam
                   pipeline, channel states (IDLE, D = 0), write positions and written counts. ``chK_in_ready``,
                   ``beam_out_valid`` and ``beam_out_data`` fall at once. Ring memories and queue memories keep their
                   contents but are treated as empty. The ring slave keeps forwarding frames and refuses every transfer
@@ -203,4 +207,5 @@ reset             what it does alone
 Each reset must be held low for at least four ``ring_clk`` cycles (200 ns) and four ``clk`` cycles, with both clocks running.
 Shorter resets are not supported.
 No port accepts a transfer while the logic behind it is in reset: channel words need ``chK_in_ready``, ring frames are ignored during a ring reset, transfers are refused during a core reset, and ``epoch`` is ignored.
-The first access after a reset ends is served normally: a ring frame from the cycle after the ring synchronizer releases, a channel word in the first cycle with ``chK_in_ready`` high, and a core transfer once RING_STATUS bit 0 reads 0.
+For the ``clk`` ports the core counts as in reset until the first cycle in which ``chK_in_ready`` is high, so ``epoch`` is taken from that cycle on, like the channel words.
+The first access after a reset ends is served normally: a ring frame whose B0 arrives in the third ``ring_clk`` cycle after ``ring_rst_n`` rises, a channel word or ``epoch`` in the first cycle with ``chK_in_ready`` high, and a core transfer once RING_STATUS bit 0 reads 0.

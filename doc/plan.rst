@@ -72,11 +72,12 @@ Every clock each bank is read once: the four positions p to p + 3, one per bank,
 p is computed afresh every clock from registered values (never accumulated), so a jump in D cannot leave it wrong.
 Position p − 1 is taken from the previous clock's read, which holds it whenever Dint(m) − Dint(m−1) lies between −2 and +1.
 Otherwise (a jump in the delay, for example at an arm or at a segment whose D0 does not continue the last) tap y2 of polyphase 0 reads as zero for that word and the channel's jump event is raised.
+The event is raised whether or not the channel is enabled, so an arm to a distant D0 sets the jump flag.
 
 The read for word m is made at E(m+4).
 The write at that edge is word m+3 (positions 2m+6 and 2m+7) and the newest position read is 2m+2 − Dint, written at E(m+2).
 A read and a write of the same position at one edge would need Dint between 2,040 and 2,044, and a read of an overwritten position Dint of 2,042 or more; both lie beyond DMAX = 1,955.
-The testbench asserts at zero delay and at DMAX that no bank is read and written at the same address at one edge.
+An assertion in the ring bank wrapper fails a simulation in which a bank is read and written at the same address at one edge, and the testbench runs at zero delay and at DMAX.
 
 Read data are captured at E(m+5) by flops beside the DOUT pins, with no logic between.
 
@@ -113,9 +114,9 @@ A segment is 128 bits:
 bits       field   meaning
 =========  ======  ===========================================================
 31:0       D0      initial delay, unsigned, LSB 2^-21 sample (11 integer bits)
-63:32      d1      first difference, signed, LSB 2^-29 sample per clock
-85:64      d2      second difference, signed, LSB 2^-45 sample per clock²
-107:86     d3      third difference, signed, LSB 2^-61 sample per clock³
+63:32      d1      first difference, signed, LSB 2^-29 sample per clock (range ±4)
+85:64      d2      second difference, signed, LSB 2^-45 sample per clock² (range ±6.0e-8)
+107:86     d3      third difference, signed, LSB 2^-61 sample per clock³ (range ±9.1e-13)
 127:108    LEN     number of steps (words) the segment runs; 0 is taken as 1
 =========  ======  ===========================================================
 
@@ -169,7 +170,10 @@ UNDERRUN    3      a boundary came with no next segment; D holds, pushes are dis
   The segment's first word is word k + 16, where ``epoch`` was presented in cycle k.
 - At the end of a segment the next segment, when the partition holds one, is loaded for the following word.
   Otherwise D keeps the value of the step after the last one, d1, d2 and d3 become zero, the underrun event is raised and the state becomes UNDERRUN.
-- STOP takes any state to IDLE: D holds, d1, d2 and d3 become zero, the next-segment register is emptied and the top flushes the channel's queue.
+- STOP takes any state to IDLE: D keeps its last value, d1, d2 and d3 become zero, the next-segment register is emptied and the top flushes the channel's queue.
+- The word at which an ARM or a STOP changes the delay follows the command by a fixed number of clocks that the specification leaves to the implementation (at most 20).
+  Software arms and stops a channel in mid-traffic only while its applied enable is 0, or before its first enable.
+- Events reach the FLAGS register a few clocks after the word they concern; the exact cycle is not specified.
 - In UNDERRUN a segment arriving at the partition is discarded.
   The top discards pushes to that channel until a STOP.
   After the STOP, software pushes new segments, arms the channel and starts it with the next epoch.
@@ -246,7 +250,9 @@ It completes its handshake with the drop bit and raises the channel's sticky dro
 Each partition holds one segment in its next-segment register.
 The top sends a segment over ``seg_data`` with a one-clock ``seg_valid`` pulse when the partition has room, and the partition returns a one-clock ``seg_ready`` pulse each time the register is emptied (at an arm, a boundary, a STOP, or a discard in UNDERRUN).
 The four channels share the read port in turn.
-A segment is handed over within 16 clocks of its push completing or of the partition's register emptying, whichever is later, so segments of at least 16 steps play without underrun when each is pushed 16 clocks before its predecessor ends.
+A segment is handed over within 16 clocks of its push completing or of the partition's register emptying, whichever is later.
+The partition decides a boundary some clocks ahead of the word, because the trajectory runs ahead of the read.
+A segment therefore plays without underrun when its push completes at least 64 clocks before the first word that uses it and its predecessor has at least 16 steps.
 
 Time base and applied registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +350,16 @@ The project's skew script measures the offset at each corner.
 
 ``ring_clk`` has its own small tree at the west end of the band.
 
+Size
+----
+
+The first synthesis (run R01) gave 25,270 logic cells per partition at ``FRAC_BITS`` = 8, 28,936 at 10 and 32,081 at 12, against the planned 18,000.
+The four Farrow units take nearly four fifths of a partition.
+We set ``FRAC_BITS`` to 8, the allowed value nearest the plan, and correct the planned size to about 25,000 logic cells per partition.
+The top's own logic came to 12,994 cells, close to its estimate of 12,000.
+The block therefore holds about 38,000 unique logic cells and about 114,000 placed logic cells, before the buffers, scan and clock cells that the flow adds, instead of the 84,000 first estimated.
+Resolution 2^-8 of a sample keeps the interpolation error of the model's test within its bound (``model/test_model.py``).
+
 Floorplan
 ---------
 
@@ -384,5 +400,5 @@ Delay range and rate limits
 
 - Programmed delay 0 to 1,955 samples (8.5 us at 230 MS/s); D is clamped to that range.
 - Delay rate below one sample a clock in magnitude; d1 is clamped to it.
-- Resolution 2^-F of a sample in the interpolator, 2^-29 in the integrators.
+- Resolution 2^-F of a sample in the interpolator (2^-8 with ``FRAC_BITS`` = 8), 2^-29 in the integrators.
 - Segment length 1 to 2^20 − 1 steps (0 is taken as 1); at least 16 steps for a gap-free hand-over.

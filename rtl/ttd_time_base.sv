@@ -10,12 +10,24 @@ module ttd_time_base (
   output logic [15:0] applied_gain
 );
 
+  // PORT OPEN
+  // The partitions raise ch_in_ready one clock after the reset releases, so the
+  // epoch is taken from that cycle on as well; earlier it counts as in reset.
+  logic port_open;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      port_open <= 1'b0;
+    else
+      port_open <= 1'b1;
+  end
+
   // EPOCH REGISTER
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       start <= 1'b0;
     else
-      start <= epoch;
+      start <= epoch & port_open;
   end
 
   // APPLIED REGISTERS
