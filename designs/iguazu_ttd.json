@@ -69,7 +69,8 @@
       "+test=ring +seed=7",
       "+test=resets +seed=8",
       "+test=sweep_core +seed=9",
-      "+test=sweep_ring +seed=10"
+      "+test=sweep_ring +seed=10",
+      "+test=reloads +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

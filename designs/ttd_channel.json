@@ -57,7 +57,8 @@
       "+test=ring +seed=7",
       "+test=resets +seed=8",
       "+test=sweep_core +seed=9",
-      "+test=sweep_ring +seed=10"
+      "+test=sweep_ring +seed=10",
+      "+test=reloads +seed=11"
     ],
     "instance": "dut.u_channel0"
   },

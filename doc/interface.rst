@@ -75,7 +75,7 @@ port                dir    width   edge    function
 ``scan_in``         in     4       south   chain inputs
 ``scan_out``        out    4       south   chain outputs
 ``smp_out_data``    out    72      north   word m in cycle m + 12: sample 2m in bits 35:0, 2m+1 in 71:36, each I in the low and Q in the high 18 bits
-``smp_out_valid``   out    1       north   word m is counted: ``cfg_enable`` was 1 in each of the cycles m+2 to m+10
+``smp_out_valid``   out    1       north   word m is counted: ``cfg_enable`` was 1 in each of the cycles m+2 to m+10; ``smp_out_data`` is undefined while it is low
 ``seg_data``        in     128     north   segment, format in ``doc/plan.rst``
 ``seg_valid``       in     1       north   one-clock pulse: ``seg_data`` holds a segment for the next-segment register
 ``seg_ready``       out    1       north   one-clock pulse: the next-segment register was emptied

@@ -157,7 +157,7 @@ Each partition runs a small state machine, reported on ``sts_state``.
 state       code   behaviour
 ==========  =====  ==========================================================================
 IDLE        0      D holds, d1 = d2 = d3 = 0. State after reset, with D = 0.
-ARMED       1      the first segment is loaded and D = its D0 holds, waiting for the start.
+ARMED       1      the first segment is loaded; D (its clamped D0) and d1 to d3 hold until the start.
 PLAYING     2      segments run one after another.
 UNDERRUN    3      a boundary came with no next segment; D holds, pushes are discarded.
 ==========  =====  ==========================================================================
@@ -249,7 +249,7 @@ It completes its handshake with the drop bit and raises the channel's sticky dro
 
 Each partition holds one segment in its next-segment register.
 The top sends a segment over ``seg_data`` with a one-clock ``seg_valid`` pulse when the partition has room, and the partition returns a one-clock ``seg_ready`` pulse each time the register is emptied (at an arm, a boundary, a STOP, or a discard in UNDERRUN).
-The four channels share the read port in turn.
+The four channels share the read port in turn; the order is not specified, only the bound below.
 A segment is handed over within 16 clocks of its push completing or of the partition's register emptying, whichever is later.
 The partition decides a boundary some clocks ahead of the word, because the trajectory runs ahead of the read.
 A segment therefore plays without underrun when its push completes at least 64 clocks before the first word that uses it and its predecessor has at least 16 steps.
