@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+.SECONDEXPANSION:
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place-ttd_channel
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
+RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+LEVELS := ttd_channel iguazu_ttd
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# STAGE INPUTS
+# ORFS decides by dates. A stage whose committed inputs changed in content
+# since its last run loses its results first, so that it and every later stage
+# run again, while a fresh checkout builds everything from its own files.
+synth_inputs = flow/common/setup.mk flow/$(1)/config.mk constraints/$(1).sdc $(RTL)
+floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tracks.tcl \
+  flow/common/routing_layers.tcl flow/common/rows.tcl flow/common/pin_rows.tcl \
+  flow/common/post_floorplan.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl \
+  $(sort $(wildcard flow/$(1)/*.tcl))
+place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
+  flow/common/check_legal.tcl
+cts_inputs = flow/common/post_cts.tcl
+
+define stage_stamp
+$(BUILD)/$(1)/stamps/$(2).sha1: FORCE
+	@mkdir -p $$(@D)
+	@{ echo $$(call $(2)_inputs,$(1)); cat $$(call $(2)_inputs,$(1)); } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else \
+	  echo "$(1): $(2) inputs changed, $(2) runs again"; \
+	  $$(call ORFS,$(1)) clean_$(2) > /dev/null; \
+	  mv $$@.new $$@; fi
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts,$(eval $(call stage_stamp,$(level),$(stage)))))
+stamps = $(foreach stage,synth floorplan place cts,$(BUILD)/$(1)/stamps/$(stage).sha1)
+
+# SYNTHESIS
+# Synthesis ends at the Yosys netlist. The top's keeps the partitions as black
+# boxes and needs none of their views.
+.PHONY: $(foreach level,$(LEVELS),synth-$(level))
+$(foreach level,$(LEVELS),synth-$(level)): synth-%: $$(call stamps,%)
+	$(call ORFS,$*) $(call RESULTS,$*)/1_2_yosys.v
+
+# PARTITION
+.PHONY: floorplan-ttd_channel place-ttd_channel cts-ttd_channel abstract-ttd_channel
+floorplan-ttd_channel place-ttd_channel cts-ttd_channel: %-ttd_channel: $(call stamps,ttd_channel)
+	$(call ORFS,ttd_channel) $*
+
+# The top reads the partition through an abstract of its clock-tree database.
+# Each timing view is written in a session of its own, since a session with
+# several corners gives the fast view the slow clock-to-output. Each view's
+# library is named after its corner, so that the top can load them side by side.
+PARTITION_VIEWS := $(call RESULTS,ttd_channel)
+abstract-ttd_channel: cts-ttd_channel
+	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/4_cts.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
+	  for corner in slow fast typ; do \
+	    $(call ORFS,ttd_channel) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner || exit 1; \
+	    sed -i "1s/^library (ttd_channel)/library (ttd_channel_$$corner)/" $(PARTITION_VIEWS)/ttd_channel_$$corner.lib; \
+	  done; \
+	fi
+
+# TOP
+.PHONY: floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd
+floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd: %-iguazu_ttd: abstract-ttd_channel $(call stamps,iguazu_ttd)
+	$(call ORFS,iguazu_ttd) $*
+
+# FLOORPLAN AND SCAN CHECK
+# The check reads the level's flow settings from the ORFS environment.
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) check-floorplan-broken-$(level))
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: place-%
+	$(call ORFS,$*) run RUN_SCRIPT=$(ROOT)/scripts/floorplan_check.py RUN_LOG_NAME_STEM=floorplan_check
+
+# The check must fail on a scratch copy of the placed database with one macro
+# turned by 90 degrees.
+$(foreach level,$(LEVELS),check-floorplan-broken-$(level)): check-floorplan-broken-%: place-%
+	@mkdir -p $(BUILD)/$*/broken
+	printf '%s\n' 'read_db $(call RESULTS,$*)/3_place.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$inst getMaster] isBlock]} {' \
+	  '    $$inst setPlacementStatus PLACED' '    $$inst setOrient R90' '    $$inst setPlacementStatus FIRM' \
+	  '    puts "Turned [$$inst getName] to R90"' '    break' '  }' \
+	  '}' 'write_db $(BUILD)/$*/broken/3_place.odb' > $(BUILD)/$*/broken/turn_macro.tcl
+	openroad -no_init -exit $(BUILD)/$*/broken/turn_macro.tcl
+	! CHECK_DATABASE=$(BUILD)/$*/broken/3_place.odb $(call ORFS,$*) run RUN_SCRIPT=$(ROOT)/scripts/floorplan_check.py \
+	  RUN_LOG_NAME_STEM=floorplan_check_broken > $(BUILD)/$*/broken/floorplan_check.log 2>&1
+	grep '^FAIL orientation .*R90' $(BUILD)/$*/broken/floorplan_check.log
+	@echo "The floorplan check failed on the turned macro, as it must."
+
+# CLEAN
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# TESTS
+# The CI checks, side by side: model, bench and mutants at both levels, the
+# partition through global placement with its early sign-off and floorplan
+# check, and the top's synthesized netlist with its early sign-off.
+.PHONY: test ci
+test ci:
+	scripts/ci.sh
+
+# SIGN-OFF
+
+.PHONY: FORCE
+FORCE:

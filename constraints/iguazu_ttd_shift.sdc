@@ -1,0 +1,2 @@
+set ::sdc_mode shift
+source constraints/iguazu_ttd.sdc

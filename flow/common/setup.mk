@@ -1,0 +1,60 @@
+export PLATFORM = ihp-sg13g2
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# Two runs share the machine side by side, so every run is pinned to four threads.
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# SOURCES
+# The package comes first, and slang elaborates only the level's own top.
+export RTL_FILES = $(PROJECT_ROOT)/rtl/ttd_pkg.sv $(filter-out %/ttd_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# MACROS
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The new SRAM release withdraws this shape. Dropping it from every list makes a stray instance fail to link.
+WITHDRAWN_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export SRAM_MACROS := $(filter-out $(WITHDRAWN_MACROS),$(sort $(basename $(notdir $(wildcard $(SRAM_DIR)/lef/*.lef)))))
+
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+# The SRAM fast view is characterized at -55 C, the standard cells at -40 C.
+export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# The area script gives faster logic than the speed script on this kit.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 5
+# The platform scrapes the period from the SDC's text, where it finds only a
+# variable and would hand ABC a target of 0 ps.
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# FLOORPLAN
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/routing_layers.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
+export PLATFORM_TCL = $(FLOW_COMMON)/session.tcl
+export MACRO_PLACE_HALO = 4 4
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# FINISH
+# Decap cells break Metal1 spacing next to some cells, so fill uses fillers alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1

@@ -1,0 +1,18 @@
+source $::env(FLOW_COMMON)/rows.tcl
+source $::env(FLOW_DIR)/channels.tcl
+
+# CHANNELS AND SIDE MARGINS
+# No logic of the top goes between the partitions or beside them, so the row
+# pieces left there are removed. Port buffers keep the south strip.
+set removed 0
+foreach keepout [concat [channel_boxes] [side_boxes]] {
+  lassign $keepout x0 y0 x1 y1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+}
+puts "Removed $removed row pieces between and beside the partitions"

@@ -1,0 +1,37 @@
+export DESIGN_NAME = ttd_channel
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/setup.mk
+export WORK_HOME = $(PROJECT_ROOT)/build/ttd_channel
+export FLOW_DIR = $(PROJECT_ROOT)/flow/ttd_channel
+
+# SOURCES
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ttd_channel.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# FLOORPLAN
+include $(PROJECT_ROOT)/flow/common/outline.mk
+# The core stops one site short of the west and east edges, so that the Metal1
+# rails do not become supply pins there.
+export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA = 0.48 0 $(shell awk 'BEGIN { printf "%.2f", $(PARTITION_WIDTH) - 0.48 }') $(PARTITION_HEIGHT)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_ORIENTATIONS = R0 MX
+export MAX_ROUTING_LAYER = Metal5
+
+# HOOKS
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_COMMON)/check_macros.tcl
+export POST_PDN_TCL = $(FLOW_COMMON)/check_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# SCAN
+export SCAN_PLAN = clk 0 1 2 3
+export SCAN_MAX_LENGTH = 900
+export SCAN_NOT_LAST = *_sync*
