@@ -49,6 +49,11 @@ if {$::sdc_mode eq "func"} {
 # The clock port has no driving cell, because write_timing_model would count
 # that buffer into every arc of the partition's timing views.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {$::sdc_mode ne "flow"} {
+  # The sign-off modes drive the clock port as well; only the flow's timing
+  # views leave that buffer out.
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

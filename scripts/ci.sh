@@ -28,8 +28,9 @@ start flow_channel bash -c "make place-ttd_channel \
   && make check-floorplan-ttd_channel \
   && make check-floorplan-broken-ttd_channel"
 
-# The top is judged on its synthesized netlist.
-start flow_top bash -c "make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/iguazu_ttd/config.mk synth \
+# The top's database step needs the partition's abstract, which CI does not
+# build, so CI stops the top at the synthesized netlist.
+start flow_top bash -c "make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/iguazu_ttd/config.mk $PWD/$top_results/1_2_yosys.v \
   && signoff run signoff/iguazu_ttd.toml --early $top_results/1_2_yosys.v --out $out/early_iguazu_ttd"
 
 wait
