@@ -19,7 +19,7 @@ A later review of the plan added rows P1 to P4.
      - Ring macros turned by 90 degrees put their 112 Metal4 supply bars parallel to the Metal5 straps, so the straps join them only by chance, and put 0.26 um Metal2 pins on a vertical edge.
      - serious
      - Macros stay R0 or MX, stacked in two facing pairs with south, middle and north logic bands and 35 um side strips; partition about 755 x 1,640 um.
-     - Floorplan check in CI (macro orientation); ``signoff`` grid and macros checks and IR at the partition (first full pass, not run yet).
+     - Floorplan check in CI (macro orientation R0 and MX, runs R02 and R03); ``signoff`` grid and macros checks and IR at the partition (first full pass, not run yet).
    * - R2
      - After reset a channel started at D0 = 1,955 reads positions never written, for about 860 clocks with ``beam_out_valid`` high; the macro model gives X, silicon stale data.
      - serious
@@ -34,12 +34,12 @@ A later review of the plan added rows P1 to P4.
      - After an odd number of pushes a core reset alone made the core take the held word again, and a ring reset alone made it execute a write of reset values; a push during core reset overwrote held data.
      - serious
      - Toggle handshakes with held data; a reset never clears the other domain's flops; each side masks its detector while the other domain is in reset; transfers during core reset or while busy are refused with err; each reset lasts at least four ``ring_clk`` cycles.
-     - Testbench run ``resets`` (each reset alone in every cycle of a transfer) and run ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings (not run yet).
+     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings (not run yet).
    * - R5
      - Two queue macros left a strip of 33 to 63 um in a 210 um band, where about 600 scan flops, the ring slave and hold cells needed 85 to 161% of the 50% budget.
      - serious
      - Band of about 300 um with a 140 um strip under the queue macros; partition scan ports on the south edge; die about 3,120 x 2,000 um.
-     - Top placement on the 300 um band with its utilization and global-route overflow recorded in ``runs/`` (not run yet).
+     - Run R03: the top placed on the 302.4 um band; its own logic takes 30.6% of the band's free area, so the band has room to spare. Global-route overflow is not measured yet.
    * - R6
      - A start from D = 0 to D0 = 1,000.25 advances the read by 2 − 1,000, so p − 1 is not in the previous read and an accumulated pointer stays 1,000 samples off; a rate of 1.5 samples a clock gives advances of 0.
      - moderate
@@ -59,17 +59,17 @@ A later review of the plan added rows P1 to P4.
      - DIN hold is 1.034 ns at the slow corner (0.396 ns fast); with 0.26 ns clock-to-output and the SRAM clock 0.4 ns early, all 128 DIN pins of a partition missed hold by 0.43 ns, and the queue macros had no early branch.
      - moderate
      - Every SRAM, the queue macros included, on an early clock branch about 0.8 ns ahead at the slow corner; delay cells for the rest.
-     - Clock plan in ``doc/plan.rst``; hold at both corners in ``signoff`` and the skew script's measured offset (first full pass, not run yet).
+     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset (first full pass, not run yet).
    * - P1
      - With Dint = 10 and frac = 0.25 the window p − 1 to p + 2 centred on p to p + 1 gives x(p + 0.25), a delay of 9.75, and the delay jumps by two samples as D crosses 11; a model written from the same text agrees, so the tests pass.
      - serious
      - Polyphase j interpolates at 2m + j − D on the taps a + 1 to a − 2 with a = 2m + j − Dint, evaluated from a towards a − 1, so frac = 0 returns tap a exactly; window and latency unchanged.
-     - Model test against a floating-point delay-and-sum; testbench case at D = 10.25 and across D = 11.
+     - Model test against a floating-point delay-and-sum; testbench run ``window`` (a ramp at D = 10.25 and while D climbs through 11).
    * - P2
      - A ring reset that clears core-side synchronizer flops asynchronously while ``clk`` runs makes their XOR pulse, so the queue's write enable can take an invented push or go metastable; a reset between the two row writes of a push zeroes the second row.
      - serious
      - Held data without reset; toggles reset only in their own domain; the other domain's reset synchronized and used to mask and track synchronously; the toggle has one flop more than that reset synchronizer.
-     - Testbench run ``resets``; ``signoff`` crossings (not run yet). Zero-delay simulation cannot show the asynchronous pulse itself, so the structure is the proof.
+     - Testbench runs ``sweep_core`` and ``sweep_ring``; ``signoff`` crossings (not run yet). Zero-delay simulation cannot show the asynchronous pulse itself, so the synchronizer structure, judged by the crossings check, is what covers it.
    * - P3
      - A push to a full queue had no outcome: waiting locks the ring out (the arm that would free a slot is refused), not waiting overwrites an unplayed segment.
      - moderate

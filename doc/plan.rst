@@ -363,27 +363,28 @@ Resolution 2^-8 of a sample keeps the interpolation error of the model's test wi
 Floorplan
 ---------
 
-The die is about 3,120 x 2,000 um (1.56:1).
+The die is 3,345.6 x 2,090.34 um (1.60:1), sized from the first synthesis (run R01) and the first placement (run R02).
 
-- The four partitions (about 755 x 1,640 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20 um apart.
+- The four partitions (811.2 x 1,731.24 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
   Each takes its channel straight from the south pins below it and sends its samples straight north.
-- A band of about 300 um above them runs the width of the die and holds all the top's own logic.
+- A band of 302.4 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
   The ring slave, the reset synchronizers and the time base sit at the west end by their pins.
   The two queue macros stand side by side along the band's north edge with their pins facing down, over a strip of about 140 um for logic and the east-west buses.
+  Each partition's band registers (``u_bandK``) sit in the lower 70 um of the band above it, so that no top signal runs in the channels between partitions.
   The beam unit sits in the centre under the ``beam_out`` pins.
-  The through bus crosses from west to east with its two stages at about one third and two thirds of the width.
-  No top signal runs in the channels between partitions.
+  The through bus crosses from west to east with its two stages at one third and two thirds of the width.
 - Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
-  From south to north: a south band of about 60 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of about 130 um (banks 1 and 2), bank 2 in R0, bank 3 in MX, and a north band of about 540 um (bank 3, window, Farrow units, trajectory, segment register, output register).
-  Strips of about 35 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 200 wires).
+  From south to north: a south band of about 60 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of about 130 um (banks 1 and 2), bank 2 in R0, bank 3 in MX, and a north band of about 630 um (bank 3, window, Farrow units, trajectory, segment register, output register).
+  Strips of about 63 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 200 wires).
 
 Sizes are derived as follows.
 
-- Partition width: macro width 685.49 um plus two 35 um strips gives 755 um.
-- Partition height: 60 + 4 x 219.77 + 130 + 540 um of bands and macros, plus margins, gives about 1,640 um.
-- Die: four partitions and three 20 um channels give 3,080 um, plus the core margin 3,120 um; 1,640 um plus the 300 um band and margins gives 2,000 um.
-- Utilization: the partitions start at 52% of their free area (core less macros and halos) and the top's own logic at 50% of the band's free area.
-  The first synthesis sets the final sizes, recorded in ``runs/``.
+- Partition area: the placed logic at ``FRAC_BITS`` = 8 is about 389,000 um2 of standard cells after scan replacement; at 52% of the free area it needs about 750,000 um2 beside the four macros and their halos (about 630,000 um2), so about 1,400,000 um2 in all.
+  Keeping the die near 1.6:1 with the band and strips gives 811.2 x 1,731.24 um (1,690 sites by 458 rows); the placed partition then uses 50.3% of its free area by its synthesized logic (run R02).
+- Partition width: the macro width of 685.49 um plus two side strips of about 63 um.
+- Die: four partitions and five 20.16 um gaps give 3,345.6 um; 22.68 + 1,731.24 + 15.12 + 302.4 + 18.9 um give 2,090.34 um.
+- The first outline of the plan (755 x 1,640 um partitions, 35 um strips) held only 71% utilization of the measured logic, and was replaced.
+- The band keeps the 302.4 um that review finding R5 asked for. The top's own logic measured after synthesis needs less: it takes 30.6% of the band's free area against the 50% target (run R03).
 
 Power and layers
 ----------------

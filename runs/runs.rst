@@ -1,0 +1,18 @@
+Runs
+====
+
+Slow corner (slow_1p08V_125C), 5% OCV, 0.26 ns setup uncertainty, ideal clocks before the clock tree.
+Hold, global-route overflow and DRC are not measured before routing; a dash means the run did not reach that point.
+
+=====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
+run    level        FRAC_BITS, outline (um)   stage reached   WNS (ns)  TNS (ns)   hold (ns)  overflow  DRC    area
+=====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
+R01    both         8, 10, 12                 synthesis       --        --         --         --        --     25,270 / 28,936 / 32,081 logic cells (partition); 12,994 (top)
+R02    ttd_channel  10, 755 x 1,640           detailed place  -3.92     -3,516.91  --         --        --     71% of free area
+R02    ttd_channel  10, 826.56 x 1,769.04     detailed place  -0.67     -55.35     --         --        --     51.9% of free area
+R02    ttd_channel  8, 811.2 x 1,731.24       detailed place  -0.04     -0.04      --         --        --     50.3% of free area (54.0% with flow cells)
+R03    iguazu_ttd   8, 3,345.6 x 2,090.34     global place    -82.32    --         --         --        --     --
+R03    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed place  -0.26     -0.43      --         --        --     30.6% of band free area
+R03    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed place  -0.02     -0.05      --         --        --     30.6% of band free area
+R04    ttd_channel  10, 826.56 x 1,769.04     clock tree      -1.32     -608.83    0.05       --        --     520 hold buffers
+=====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
