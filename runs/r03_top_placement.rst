@@ -39,4 +39,7 @@ detailed placement, chains removed, second repair       -0.02     -0.05
 
 The last row is within the 5% target of this stage.
 The floorplan check passes orientation, halos, the three 20.16 um channels (no row, cell or wire inside), pin sides, layers, supply pins and the scan chains, and fails utilization: the top's own logic takes 30.6% of the band's free area, against 50%.
-The 300 um band of the plan (review finding R5) is larger than the measured logic needs; see the README for the state of this miss.
+The 300 um band of the plan (review finding R5) is larger than the measured logic needs.
+The check counts the band, the strips along the south and north edges and the empty channels as free area (936,361 um2), and the top's own logic takes 286,500 um2 of it.
+A band of about 190 um (50 rows) would give about 51%, but would leave about 45 um under the queue macros for the east-west buses that R5 was about, and would turn the die to 1.69:1 against the target of about 1.6:1.
+We keep the band until the first global route of the top shows how much of it the buses need; the miss stays listed.
