@@ -36,7 +36,7 @@ Nothing is signed off yet: the block has not been routed, and `signoff run` has 
 - Clock trees in the plan's form (SRAM early branch), routing, GDS, hand-off views and the whole `signoff run` at both levels.
 - The top's band is larger than its measured logic needs (30.6% against 50%); a band of about 190 um would meet 50% but turn the die to 1.69:1 and narrow the bus strip under the queue macros, so it waits for the top's first global route (run R03).
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
-- Coverage, gate-level simulation, scan shift simulation, the four-state simulation and flat timing have not run.
+- Gate-level simulation, scan shift simulation, the four-state simulation and flat timing have not run; coverage was run once outside CI (100% of lines, 99.5% of branches).
 
 ## Using it
 
