@@ -41,3 +41,16 @@ The last row is within the 5% target of this stage (-0.43 ns).
 The floorplan check passes orientation, halos, pin sides, layers and the four scan chains (417, 417, 417 and 415 flops) and fails utilization: 46.8% of the free area by the synthesized logic, 50.1% with the flow's buffers, against 52% within 5 points.
 
 Not checked here: hold (no clock tree), the fast corner, the SRAM early clock branch (run R04 shows what the stock tree does without it).
+
+Paths left for the RTL
+----------------------
+
+================================================  ======================================================  ===========================================
+path                                              cause                                                   slack
+================================================  ======================================================  ===========================================
+``fraction_h2`` to the Farrow h2 registers        one register broadcasts the fraction to all four units  -0.04 ns placed, -0.14 ns after the stock tree
+window tap selects to the coefficient registers   about 45 cells of logic                                 +0.14 ns placed, -0.13 ns after the stock tree
+applied gain to the beam partial products (top)   gain fanout across the band before the multipliers      -0.02 ns placed (run R03)
+================================================  ======================================================  ===========================================
+
+A copy of the fraction register for each Farrow unit, and a register stage in the gain's fan-out, would remove most of the first and third rows without changing the latency.
