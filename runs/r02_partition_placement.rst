@@ -53,4 +53,4 @@ window tap selects to the coefficient registers   about 45 cells of logic       
 applied gain to the beam partial products (top)   gain fanout across the band before the multipliers      -0.02 ns placed (run R03)
 ================================================  ======================================================  ===========================================
 
-A copy of the fraction register for each Farrow unit, and a register stage in the gain's fan-out, would remove most of the first and third rows without changing the latency.
+A copy of the fraction register for each Farrow unit, and a copy of the applied gain register beside the beam unit, would remove most of the first and third rows without changing any cycle of the specification.
