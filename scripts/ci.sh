@@ -17,8 +17,8 @@ start() {
 # FUNCTION
 start model python3 -m unittest model.test_model
 start cases python3 tests/cases/generate.py --check
-start bench_top signoff run signoff/iguazu_ttd.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_iguazu_ttd"
-start bench_channel signoff run signoff/ttd_channel.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_ttd_channel"
+start bench_top signoff run signoff/iguazu_ttd.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_iguazu_ttd"
+start bench_channel signoff run signoff/ttd_channel.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_ttd_channel"
 
 # FLOW
 # The partition is placed; its constraints and taps are judged on the placed

@@ -32,6 +32,76 @@ workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# CROSSINGS
+# clk and ring_clk are asynchronous (Iguazu-TTD specification, Clock-domain
+# crossings and Resets).
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "The core reset pin is asserted asynchronously and released through the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "The ring reset pin is asserted asynchronously and released through the two-stage ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In shift test_mode bypasses both reset synchronizers so that the chains see the reset pins directly, and the tester holds both pins inactive for the whole shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle"]
+to = ["u_regs.u_request_sync.stage"]
+stages = 3
+reason = "Request toggle, ring to core, through three flops, one more than the ring reset state so that the mask is in place before a change can arrive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.response_toggle"]
+to = ["u_ring.u_response_sync.stage"]
+stages = 3
+reason = "Response toggle, core to ring, through three flops, one more than the core reset state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage[1]"]
+to = ["u_regs.u_ring_state_sync.stage"]
+stages = 2
+reason = "Reset state of the ring domain, a level, synchronized into clk to mask the request change detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[1]"]
+to = ["u_ring.u_core_state_sync.stage"]
+stages = 2
+reason = "Reset state of the core domain, a level, synchronized into ring_clk to mask the response change detector and refuse transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_word", "u_ring.segment_word0", "u_ring.segment_word1", "u_ring.segment_word2"]
+reason = "Request command, address and data are held in the ring domain before the request toggle changes, and the core copies them only in the clock after the synchronized change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_drop"]
+reason = "Read data and the drop bit are held in the core domain before the response toggle changes, and the ring side loads them only on the synchronized change"
+
+# INSERTED LOGIC
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL declares the scan ports with scan_out tied low, and the flow replaces the flops and stitches the chains after synthesis"
+
 # FAULTS
 
 [[fault]]

@@ -57,6 +57,18 @@ workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# CROSSINGS
+# The partition has clk alone. rst_n is released by the top's core reset
+# synchronizer and timed against clk by its input delay, so it is no crossing.
+
+# INSERTED LOGIC
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL declares the scan ports with scan_out tied low, and the flow replaces the flops and stitches the chains after synthesis"
+
 # FAULTS
 
 [[fault]]
