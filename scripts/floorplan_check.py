@@ -26,7 +26,7 @@ TARGETS = {
 }
 UTILIZATION_TOLERANCE_PCT = 5.0
 # Names the resizer and the clock tree builder give the cells they add.
-FLOW_ADDED = r"((input|output|place|fanout|wire|rebuffer|split|clone|hold|max_length|delay|clkload)\d+|clkbuf_.*)$"
+FLOW_ADDED = r"((input|output|place|fanout|wire|rebuffer|split|clone|hold|max_length|delay|clkload|load_slew)\d+|clkbuf_.*|macro_clock_.*)$"
 MAX_CHAIN_LENGTH = 900
 FORBIDDEN_LAYERS = {"TopMetal2"}
 
@@ -422,4 +422,5 @@ def main():
     sys.exit(1 if report.failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
