@@ -1,13 +1,14 @@
 SHELL := /bin/bash
 .SECONDEXPANSION:
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := place-ttd_channel
+.DEFAULT_GOAL := all
 
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
 RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 LEVELS := ttd_channel iguazu_ttd
+ROUTE_THREADS := 8
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # STAGE INPUTS
@@ -21,7 +22,8 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
   $(sort $(wildcard flow/$(1)/*.tcl))
 place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
   flow/common/check_legal.tcl
-cts_inputs = flow/common/post_cts.tcl
+cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl
+route_inputs = flow/common/pre_global_route.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 define stage_stamp
 $(BUILD)/$(1)/stamps/$(2).sha1: FORCE
@@ -33,8 +35,8 @@ $(BUILD)/$(1)/stamps/$(2).sha1: FORCE
 	  mv $$@.new $$@; fi
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts,$(eval $(call stage_stamp,$(level),$(stage)))))
-stamps = $(foreach stage,synth floorplan place cts,$(BUILD)/$(1)/stamps/$(stage).sha1)
+$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts route,$(eval $(call stage_stamp,$(level),$(stage)))))
+stamps = $(foreach stage,synth floorplan place cts route,$(BUILD)/$(1)/stamps/$(stage).sha1)
 
 # SYNTHESIS
 # Synthesis ends at the Yosys netlist. The top's keeps the partitions as black
@@ -44,27 +46,54 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%: $$(call stamps,%)
 	$(call ORFS,$*) $(call RESULTS,$*)/1_2_yosys.v
 
 # PARTITION
-.PHONY: floorplan-ttd_channel place-ttd_channel cts-ttd_channel abstract-ttd_channel
+.PHONY: floorplan-ttd_channel place-ttd_channel cts-ttd_channel route-ttd_channel finish-ttd_channel abstract-ttd_channel
 floorplan-ttd_channel place-ttd_channel cts-ttd_channel: %-ttd_channel: $(call stamps,ttd_channel)
 	$(call ORFS,ttd_channel) $*
 
-# The top reads the partition through an abstract of its clock-tree database.
+# Routing runs on eight threads, the stages before it on four.
+route-ttd_channel finish-ttd_channel: %-ttd_channel: cts-ttd_channel
+	$(call ORFS,ttd_channel) $* NUM_CORES=$(ROUTE_THREADS)
+
+# The top reads the partition through an abstract of its final database.
 # Each timing view is written in a session of its own, since a session with
 # several corners gives the fast view the slow clock-to-output. Each view's
 # library is named after its corner, so that the top can load them side by side.
 PARTITION_VIEWS := $(call RESULTS,ttd_channel)
-abstract-ttd_channel: cts-ttd_channel
-	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/4_cts.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
+abstract-ttd_channel: finish-ttd_channel
+	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/6_final.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
 	  for corner in slow fast typ; do \
-	    $(call ORFS,ttd_channel) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner || exit 1; \
+	    $(call ORFS,ttd_channel) do-generate_abstract CORNERS=$$corner || exit 1; \
 	    sed -i "1s/^library (ttd_channel)/library (ttd_channel_$$corner)/" $(PARTITION_VIEWS)/ttd_channel_$$corner.lib; \
 	  done; \
 	fi
 
 # TOP
-.PHONY: floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd
+.PHONY: floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd route-iguazu_ttd finish-iguazu_ttd
 floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd: %-iguazu_ttd: abstract-ttd_channel $(call stamps,iguazu_ttd)
 	$(call ORFS,iguazu_ttd) $*
+
+route-iguazu_ttd finish-iguazu_ttd: %-iguazu_ttd: cts-iguazu_ttd
+	$(call ORFS,iguazu_ttd) $* NUM_CORES=$(ROUTE_THREADS)
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC of both levels, the partition's LEF, its Liberty
+# view at each corner and the pin order of both levels.
+HANDOFF := $(BUILD)/handoff
+.PHONY: all handoff
+all: handoff
+handoff: finish-iguazu_ttd abstract-ttd_channel
+	@mkdir -p $(foreach level,$(LEVELS),$(HANDOFF)/$(level))
+	for level in $(LEVELS); do \
+	  results=$(BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	  for view in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    cp $$results/$$view $(HANDOFF)/$$level/$$level$${view#6_final} || exit 1; \
+	  done; \
+	  cp constraints/$${level}.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  DATABASE=$$results/6_final.odb PIN_ORDER=$(HANDOFF)/$$level/$$level.pins openroad -no_init -exit scripts/pin_order.tcl || exit 1; \
+	done
+	cp $(PARTITION_VIEWS)/ttd_channel.lef $(PARTITION_VIEWS)/ttd_channel_slow.lib $(PARTITION_VIEWS)/ttd_channel_typ.lib \
+	  $(PARTITION_VIEWS)/ttd_channel_fast.lib $(HANDOFF)/ttd_channel/
+	@ls -l $(HANDOFF)/*
 
 # FLOORPLAN AND SCAN CHECK
 # The check reads the level's flow settings from the ORFS environment.
@@ -115,6 +144,9 @@ picture: place-iguazu_ttd
 	  $(call RESULTS,ttd_channel)/ttd_channel.lef
 
 # SIGN-OFF
+
+# CHECKS OF THE PROJECT'S OWN
+-include $(sort $(wildcard mk/*.mk))
 
 .PHONY: FORCE
 FORCE:

@@ -374,8 +374,11 @@ The die is 3,345.6 x 2,090.34 um (1.60:1), sized from the first synthesis (run R
   The beam unit sits in the centre under the ``beam_out`` pins.
   The through bus crosses from west to east with its two stages at one third and two thirds of the width.
 - Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
-  From south to north: a south band of about 60 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of about 130 um (banks 1 and 2), bank 2 in R0, bank 3 in MX, and a north band of about 630 um (bank 3, window, Farrow units, trajectory, segment register, output register).
-  Strips of about 63 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 200 wires).
+  From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 747.4 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
+  Strips of about 63 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 250 wires).
+  The strips beside the banks are placement blockages, so that they serve only these buses.
+  The first global route (run R05) had a 131 um middle band and open strips: the placer spread about 7,600 Farrow cells into the strips and the lower bands, and 24,313 global-route overflows followed, almost all over the banks.
+  With the bands as above, every Farrow unit lies in the north band.
 
 Sizes are derived as follows.
 

@@ -62,11 +62,12 @@ def is_logic_cell(master):
 
 # UTILIZATION
 def check_utilization(block, target, report):
-    blockages = [box(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    # Placement blockages keep routing channels free of logic but stay part of
+    # the core, so the free area is the rows' area whatever blocks them.
     free = 0
     for row in block.getRows():
         row_box = box(row.getBBox())
-        free += (row_box[2] - row_box[0]) * (row_box[3] - row_box[1]) - sum(overlap(row_box, other) for other in blockages)
+        free += (row_box[2] - row_box[0]) * (row_box[3] - row_box[1])
     logic = added = 0
     for inst in block.getInsts():
         master = inst.getMaster()

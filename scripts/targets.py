@@ -38,11 +38,12 @@ def read_block(path):
 # logic, because the flow splits synthesis's few ties into one per load under
 # new names.
 def check_utilization(block, synthesized_names, target, report):
-    blockages = [box(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    # Placement blockages keep routing channels free of logic but stay part of
+    # the core, so the free area is the rows' area whatever blocks them.
     free = 0
     for row in block.getRows():
         row_box = box(row.getBBox())
-        free += (row_box[2] - row_box[0]) * (row_box[3] - row_box[1]) - sum(overlap(row_box, other) for other in blockages)
+        free += (row_box[2] - row_box[0]) * (row_box[3] - row_box[1])
 
     logic = added = 0
     added_count = 0
@@ -66,7 +67,7 @@ def check_utilization(block, synthesized_names, target, report):
     report.check(
         "utilization",
         abs(percent - target) <= UTILIZATION_TOLERANCE_PCT,
-        f"{percent:.1f}% of {free / square:.0f} um2 free (rows less hard blockages) by the synthesized logic "
+        f"{percent:.1f}% of {free / square:.0f} um2 free (rows) by the synthesized logic "
         f"({logic / square:.0f} um2), target {target:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} points",
     )
     print(f"INFO utilization with flow cells: {total:.1f}% ({added_count} cells, {added / square:.0f} um2 added by the flow)")

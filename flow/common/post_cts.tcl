@@ -1,3 +1,5 @@
+source $::env(FLOW_COMMON)/macro_clock.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before timing repair.

@@ -51,7 +51,13 @@ export MACRO_PLACE_HALO = 4 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+# The SRAMs hang on an early branch of their own (macro_clock.tcl).
+export EARLY_CLOCK_MACROS = RM_IHPSG13_2P_*
+export EARLY_CLOCK_PORT = clk
+export EARLY_CLOCK_NAME = clk
+export MACRO_CLOCK_LEAD = 0.8
 export HOLD_SLACK_MARGIN = 0.05
 
 # FINISH

@@ -35,9 +35,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
