@@ -17,6 +17,8 @@ proc new_cell {master name} {
   return $cell
 }
 
+# A net must not take a cell's name, since the written Verilog would then
+# declare one name twice.
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -29,7 +31,7 @@ set port_box [[lindex [[$block findBTerm $::env(EARLY_CLOCK_PORT)] getBPins] 0] 
 set root [new_cell sg13g2_buf_16 macro_clock_root]
 place_at $root [$port_box xMin] [expr {[$port_box yMin] - 20 * $dbu}]
 [$root findITerm A] connect $clock_net
-set root_net [new_net macro_clock_root]
+set root_net [new_net macro_clock_root_net]
 [$root findITerm X] connect $root_net
 
 # TRUNK AND LEAVES
@@ -54,7 +56,7 @@ foreach inst_name [dict keys $macros] {
   set index [llength $leaves]
   set leaf [new_cell sg13g2_buf_8 macro_clock_leaf$index]
   place_at $leaf $x $y
-  set leaf_net [new_net macro_clock_leaf$index]
+  set leaf_net [new_net macro_clock_leaf${index}_net]
   [$leaf findITerm X] connect $leaf_net
   foreach pin_name $pins {
     [$inst findITerm $pin_name] connect $leaf_net
@@ -66,7 +68,7 @@ foreach inst_name [dict keys $macros] {
 set trunk [new_cell sg13g2_buf_16 macro_clock_trunk]
 place_at $trunk [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
 [$trunk findITerm A] connect $root_net
-set trunk_net [new_net macro_clock_trunk]
+set trunk_net [new_net macro_clock_trunk_net]
 [$trunk findITerm X] connect $trunk_net
 foreach leaf $leaves {
   [$leaf findITerm A] connect $trunk_net
@@ -98,7 +100,7 @@ while {$arrival < $target - 0.1} {
   set master [expr {$target - $arrival > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
   set delay [new_cell $master macro_clock_delay$delays]
   place_at $delay [[$root getBBox] xMin] [expr {[[$root getBBox] yMin] - (1 + $delays % 4) * 3.78 * $dbu}]
-  set delay_net [new_net macro_clock_delay$delays]
+  set delay_net [new_net macro_clock_delay${delays}_net]
   set after [[$root findITerm X] getNet]
   [$root findITerm X] disconnect
   [$root findITerm X] connect $delay_net
