@@ -15,4 +15,8 @@ R03    iguazu_ttd   8, 3,345.6 x 2,090.34     global place    -82.32    --      
 R03    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed place  -0.26     -0.43      --         --        --     30.6% of band free area
 R03    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed place  -0.02     -0.05      --         --        --     30.6% of band free area
 R04    ttd_channel  10, 826.56 x 1,769.04     clock tree      -1.32     -608.83    0.05       --        --     520 hold buffers
+R05    ttd_channel  8, 811.2 x 1,731.24       global route    --        --         --         24,313    --     first bands, open strips
+R05    ttd_channel  8, 811.2 x 1,731.24       clock tree      +0.28     0.00       +0.05      --        --     banks moved, strips blocked; 252 hold buffers
+R05    ttd_channel  8, 811.2 x 1,731.24       global route    +0.02     0.00       +0.06      0         --     50.3% of free area by synthesized logic
+R06    iguazu_ttd   8, 3,345.6 x 2,090.34     clock tree      -0.03     -0.03      +0.05      --        --     estimate on R04's partition views; 646 hold buffers
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
