@@ -10,18 +10,18 @@ The picture is the top after detailed placement (run R03), made by `make picture
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 1b09948; each run is recorded in `runs/`.
-Nothing is signed off yet: the block has not been routed, and `signoff run` has been run only on its function checks and early constraint checks.
+The figures come from the RTL and flow of commit 1b09948 (runs R01 to R04) and of commit 9a97f50 (runs R05 and R06); each run is recorded in `runs/`.
+Nothing is signed off yet: the partition has been globally routed but not yet detailed-routed, the top has reached its clock tree only on the partition's earlier views, and `signoff run` has been run only on its function, coverage, crossing and early constraint checks.
 
 | target | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | placed, ideal clocks: partition WNS -0.04 ns, top WNS -0.02 ns; not routed | R02, R03 |
-| setup uncertainty 0.26 ns, hold 50 ps, hold at fast | in the SDC; hold not measured (no clock tree in the plan's form yet) | R04 |
+| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition after global route WNS +0.02 ns (flow's estimate, not extracted); top after clock tree -0.03 ns on the partition's earlier views (estimate) | R05, R06 |
+| setup uncertainty 0.26 ns, hold 50 ps, hold at fast | in the SDC; flow's hold slack over both corners +0.06 ns in the partition after global route, +0.05 ns at the top after its tree (estimate) | R05, R06 |
 | control ring on its own 20 MHz clock | toggle handshakes; testbench passes with clk and ring_clk asynchronous | bench |
 | modes `func` and `shift` at 20 MHz, full scan, clock gating | both mode SDCs pass the early sign-off; 4 chains per partition, 4 + 1 in the top; one clock gate per partition | CI |
 | port budgets (3.5, 4.3, 3.9, 3.5, 25 ns) | in the SDC with `at_mean_arrival`; early sign-off passes at both levels | CI |
 | outline about 1.6:1 | 3,345.6 x 2,090.34 um (1.60:1) | R03 |
-| utilization 52% partition, 50% top's own logic | 50.3% (partition); 30.6% (top band): miss | R02, R03 |
+| utilization 52% partition, 50% top's own logic | 50.3% (partition, strips included); 30.6% (top band): miss | R05, R03 |
 | channels between partitions at most 30 um | 20.16 um, empty | R03 |
 | pin edges | every port on its edge (floorplan check) | R02, R03 |
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | settings and placed databases checked | R02, R03 |
@@ -33,10 +33,13 @@ Nothing is signed off yet: the block has not been routed, and `signoff run` has 
 
 ## Open
 
-- Clock trees in the plan's form (SRAM early branch), routing, GDS, hand-off views and the whole `signoff run` at both levels.
-- The top's band is larger than its measured logic needs (30.6% against 50%); a band of about 190 um would meet 50% but turn the die to 1.69:1 and narrow the bus strip under the queue macros, so it waits for the top's first global route (run R03).
+- Detailed routing, GDS, the partition's views from its final database, the top from its views to GDS, hand-off views (`make handoff`) and the whole `signoff run` at both levels.
+- The SRAMs hang on an early clock branch (0.79 ns ahead of the register mean at the slow corner in the partition, run R05); the project's own clock and skew measurement on the final layout has not run.
+- The top's tree balances its registers against the partitions' internal clock latency, which puts them at a mean of 4.8 ns at the slow corner (run R06); lowering the partition's insertion delay (2.1 to 3.0 ns behind its clock gate) is the next step of the clock work.
+- The top's band is larger than its measured logic needs (30.6% against 50%); the plan keeps the 302.4 um band of review finding R5.
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
-- Gate-level simulation, scan shift simulation, the four-state simulation and flat timing have not run; coverage was run once outside CI (100% of lines, 99.5% of branches).
+- The scan shift and four-state simulations (`make gate-sims`) pass on netlists written from the partition's clock-tree database and the top's placed database (`SIM_STAGE=early`), not yet on final netlists. The target checks (`make targets-LEVEL`) have run only on placed databases. Flat timing and `make signoff` do not exist yet.
+- Coverage runs in CI (100% of lines, 99.5% of branches at the top); the RTL is not frozen yet.
 
 ## Using it
 
