@@ -52,4 +52,6 @@ WNS and hold are the flow's figures at the slow corner (hold over both corners) 
 The worst placed path runs from ``u_interpolator/fraction_h2`` to every Farrow unit, one register driving all four units across the north band.
 Utilization is the synthesized logic over the rows, strips included.
 
-Not done in this run: detailed routing, extraction, sign-off.
+Detailed routing on eight threads then ended with no violation (7,060 after the first iteration, 2,408 after the third, 0 at the end, after the antenna repair's second round).
+The database was not carried further: the early branch's nets shared their cells' names, which the written Verilog cannot hold, and the fixed script rebuilds the tree.
+Not done in this run: fill, extraction, timing after routing, sign-off.

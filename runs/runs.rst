@@ -18,5 +18,6 @@ R04    ttd_channel  10, 826.56 x 1,769.04     clock tree      -1.32     -608.83 
 R05    ttd_channel  8, 811.2 x 1,731.24       global route    --        --         --         24,313    --     first bands, open strips
 R05    ttd_channel  8, 811.2 x 1,731.24       clock tree      +0.28     0.00       +0.05      --        --     banks moved, strips blocked; 252 hold buffers
 R05    ttd_channel  8, 811.2 x 1,731.24       global route    +0.02     0.00       +0.06      0         --     50.3% of free area by synthesized logic
+R05    ttd_channel  8, 811.2 x 1,731.24       detailed route  --        --         --         --        0      router's own count; not extracted
 R06    iguazu_ttd   8, 3,345.6 x 2,090.34     clock tree      -0.03     -0.03      +0.05      --        --     estimate on R04's partition views; 646 hold buffers
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
