@@ -9,6 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 LEVELS := ttd_channel iguazu_ttd
 ROUTE_THREADS := 8
+SIGNOFF_JOBS := 8
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # STAGE INPUTS
@@ -51,29 +52,74 @@ floorplan-ttd_channel place-ttd_channel cts-ttd_channel: %-ttd_channel: $(call s
 	$(call ORFS,ttd_channel) $*
 
 # Routing runs on eight threads, the stages before it on four.
-route-ttd_channel finish-ttd_channel: %-ttd_channel: cts-ttd_channel
-	$(call ORFS,ttd_channel) $* NUM_CORES=$(ROUTE_THREADS)
+route-ttd_channel: cts-ttd_channel
+	$(call ORFS,ttd_channel) route NUM_CORES=$(ROUTE_THREADS)
+
+finish-ttd_channel: route-ttd_channel
+	$(call ORFS,ttd_channel) finish NUM_CORES=$(ROUTE_THREADS)
+	$(call eco,ttd_channel)
 
 # The top reads the partition through an abstract of its final database.
 # Each timing view is written in a session of its own, since a session with
 # several corners gives the fast view the slow clock-to-output. Each view's
 # library is named after its corner, so that the top can load them side by side.
+# The cover obstructions of the layers that hold no shape outside the
+# partition's outline are clipped to it (scripts/clip_abstract.py).
 PARTITION_VIEWS := $(call RESULTS,ttd_channel)
+ABSTRACT_CLIPPED_LAYERS := Metal2 Metal3 Metal5
 abstract-ttd_channel: finish-ttd_channel
 	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/6_final.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
 	  for corner in slow fast typ; do \
 	    $(call ORFS,ttd_channel) do-generate_abstract CORNERS=$$corner || exit 1; \
 	    sed -i "1s/^library (ttd_channel)/library (ttd_channel_$$corner)/" $(PARTITION_VIEWS)/ttd_channel_$$corner.lib; \
 	  done; \
+	  python3 scripts/clip_abstract.py $(PARTITION_VIEWS)/ttd_channel.lef $(ABSTRACT_CLIPPED_LAYERS) || exit 1; \
 	fi
+
+# ECO
+# After the flow's finish, one round of repair on the routed database
+# (flow/common/eco.tcl), timed with the sign-off extraction of that database,
+# and then the flow's final report and GDS again. It runs once for each
+# routed database and each version of the script; its stamp holds the
+# script's checksum and is newer than the routed database it repaired.
+ECO_CLOCK_REACH := 300
+ECO_CLOCK_SLEW := 0.17
+ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
+eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
+  if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && sha1sum < flow/common/eco.tcl | cmp -s - $$stamp; then \
+    echo "$(1): ECO done on this routed database"; \
+  else \
+    echo "$(1): ECO runs" && \
+    signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
+    $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ROUTE_THREADS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+      ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
+      ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
+    grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco.log && \
+    $(call ORFS,$(1)) do-6_report do-gds NUM_CORES=$(ROUTE_THREADS) && \
+    sha1sum < flow/common/eco.tcl > $$stamp; \
+  fi
 
 # TOP
 .PHONY: floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd route-iguazu_ttd finish-iguazu_ttd
+# The top's database holds the partition's abstract from the step that
+# turns the netlist into a database, and every later stage reads its timing
+# views, so newer views send the top back to that step.
+TOP_DATABASE := $(call RESULTS,iguazu_ttd)/1_synth.odb
 floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd: %-iguazu_ttd: abstract-ttd_channel $(call stamps,iguazu_ttd)
+	@for view in $(PARTITION_VIEWS)/ttd_channel.lef $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/ttd_channel_$(corner).lib); do \
+	  if [ -f $(TOP_DATABASE) ] && [ $$view -nt $(TOP_DATABASE) ]; then \
+	    echo "iguazu_ttd: $$view is newer than the top's database, the top runs again from it"; \
+	    rm -f $(TOP_DATABASE); break; \
+	  fi; \
+	done
 	$(call ORFS,iguazu_ttd) $*
 
-route-iguazu_ttd finish-iguazu_ttd: %-iguazu_ttd: cts-iguazu_ttd
-	$(call ORFS,iguazu_ttd) $* NUM_CORES=$(ROUTE_THREADS)
+route-iguazu_ttd: cts-iguazu_ttd
+	$(call ORFS,iguazu_ttd) route NUM_CORES=$(ROUTE_THREADS)
+
+finish-iguazu_ttd: route-iguazu_ttd
+	$(call ORFS,iguazu_ttd) finish NUM_CORES=$(ROUTE_THREADS)
+	$(call eco,iguazu_ttd)
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC of both levels, the partition's LEF, its Liberty
@@ -144,6 +190,37 @@ picture: place-iguazu_ttd
 	  $(call RESULTS,ttd_channel)/ttd_channel.lef
 
 # SIGN-OFF
+# `make signoff` builds both levels to GDS, runs `signoff run` on each, the
+# partition first (the top's check `levels` reads the partition's run), and
+# then the project's own checks, each with the twin that must fail on a bad
+# input. Every step runs even when an earlier one failed; the summary lists
+# each step's verdict and the target fails if any step failed. A signoff run
+# that ends OPEN has every miss in signoff/pending and counts as run, not as
+# signed off.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+OWN_CHECKS := flat-timing flat-timing-broken \
+  $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
+  $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
+  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level))
+
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+signoff-ttd_channel: finish-ttd_channel
+signoff-iguazu_ttd: finish-iguazu_ttd
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
+	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -E '^SIGNOFF (PASS|OPEN)$$'
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@for step in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.make.log 2>&1; \
+	  then echo "PASS $$step"; else echo "FAIL $$step (log $(SIGNOFF_LOGS)/$$step.make.log)"; fi; \
+	  case $$step in signoff-*) tail -n 1 $(SIGNOFF_LOGS)/$${step#signoff-}.log 2>/dev/null | sed 's/^/  /';; esac; \
+	done | tee $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
 
 # CHECKS OF THE PROJECT'S OWN
 -include $(sort $(wildcard mk/*.mk))

@@ -12,11 +12,13 @@ TIMING_TOP_SPEF ?= $(TIMING_BUILD)/early/iguazu_ttd_%.spef
 TIMING_PARTITION_SPEF ?= $(TIMING_BUILD)/early/ttd_channel_%.spef
 TIMING_DEPENDS = timing-early-views
 else
-TIMING_TOP_NETLIST ?= $(BUILD)/signoff/iguazu_ttd/OUT/layout/final.v
-TIMING_PARTITION_NETLIST ?= $(BUILD)/signoff/ttd_channel/OUT/layout/final.v
-TIMING_TOP_SPEF ?= $(BUILD)/signoff/iguazu_ttd/OUT/parasitics/%.spef
-TIMING_PARTITION_SPEF ?= $(BUILD)/signoff/ttd_channel/OUT/parasitics/%.spef
+TIMING_TOP_NETLIST ?= $(BUILD)/signoff/iguazu_ttd/layout/final.v
+TIMING_PARTITION_NETLIST ?= $(BUILD)/signoff/ttd_channel/layout/final.v
+TIMING_TOP_SPEF ?= $(BUILD)/signoff/iguazu_ttd/parasitics/%.spef
+TIMING_PARTITION_SPEF ?= $(BUILD)/signoff/ttd_channel/parasitics/%.spef
 TIMING_DEPENDS =
+# Sign-off names each extraction after the corner's Liberty condition.
+TIMING_SPEF_CORNERS = TIMING_SPEF_CORNER_slow=$(TIMING_CELL_CONDITION_slow) TIMING_SPEF_CORNER_fast=$(TIMING_CELL_CONDITION_fast)
 endif
 # %L stands for the level, %M for the mode
 TIMING_SDC ?= constraints/%L_%M.sdc
@@ -50,7 +52,7 @@ timing_session = TIMING_THREADS=$(TIMING_THREADS) TIMING_LEVEL=$(1) TIMING_MODE=
   TIMING_LIBERTY_slow='$(call timing_liberty,slow)' TIMING_LIBERTY_fast='$(call timing_liberty,fast)' \
   TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) \
   TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) TIMING_PARTITION_SPEF=$(TIMING_PARTITION_SPEF) \
-  TIMING_MACROS='$(TIMING_MACROS)' TIMING_BOUNDARY_EXCLUDE='$(TIMING_BOUNDARY_EXCLUDE)' \
+  TIMING_MACROS='$(TIMING_MACROS)' TIMING_BOUNDARY_EXCLUDE='$(TIMING_BOUNDARY_EXCLUDE)' $(TIMING_SPEF_CORNERS) \
   $(6) sta -no_init -no_splash -exit $(ROOT)/scripts/$(5)
 
 # A FAIL line where the session stopped without a verdict or contradicts its

@@ -45,12 +45,18 @@ if {$level ne $partition} {
 }
 
 # PARASITICS
+# A % in a file name stands for the corner's name in the files, which
+# TIMING_SPEF_CORNER_<corner> gives where it differs from the corner's own.
 proc read_parasitics {} {
   global level partition partition_instances corner
-  set level_spef [string map [list % $corner] $::env([expr {$level eq $partition ? "TIMING_PARTITION_SPEF" : "TIMING_TOP_SPEF"}])]
+  set name $corner
+  if {[info exists ::env(TIMING_SPEF_CORNER_$corner)]} {
+    set name $::env(TIMING_SPEF_CORNER_$corner)
+  }
+  set level_spef [string map [list % $name] $::env([expr {$level eq $partition ? "TIMING_PARTITION_SPEF" : "TIMING_TOP_SPEF"}])]
   read_spef [need_file $level_spef]
   foreach instance $partition_instances {
-    read_spef -path $instance [need_file [string map [list % $corner] $::env(TIMING_PARTITION_SPEF)]]
+    read_spef -path $instance [need_file [string map [list % $name] $::env(TIMING_PARTITION_SPEF)]]
   }
 }
 read_parasitics

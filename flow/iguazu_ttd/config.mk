@@ -46,6 +46,14 @@ export PLACE_DENSITY = 0.55
 # while it rebuffers the core reset, which reaches all four partitions.
 export GPL_TIMING_DRIVEN = 0
 
+# CLOCK TREE
+# The top is 3.3 mm wide. A buffer every 200 um in place of 100 took three
+# levels out of the partition's tree and its mean register latency from
+# 2.06 to 1.80 ns at the slow corner, at equal skew and hold buffers, in a
+# trial on the partition's placed database (run R07); the partition kept 100
+# in this pass.
+export CTS_BUF_DISTANCE = 200
+
 # SCAN
 export SCAN_PLAN = clk 16 17 18 19 ring_clk 20
 export SCAN_MAX_LENGTH = 900

@@ -1,0 +1,232 @@
+# ECO ON THE ROUTED DATABASE
+# One round of repair on the filled, routed database, timed with the sign-off
+# extraction of the slow and fast corners (ECO_SPEF_slow, ECO_SPEF_fast):
+# slew, capacitance and fanout, a buffer on each port that meets logic
+# directly, then setup and hold. Only new, resized and moved cells are
+# legalized, the wires of every net that they touch are rebuilt by
+# incremental global and detailed routing, and the rest of the layout stays
+# as it was. The result replaces 6_1_fill.odb, from which the flow's final
+# report and GDS steps then run again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  if {![file exists $::env(ECO_SPEF_$corner)]} {
+    error "ECO: no sign-off parasitics for the $corner corner at $::env(ECO_SPEF_$corner)"
+  }
+  read_spef -corner $corner $::env(ECO_SPEF_$corner)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc get_full_name_of_iterm {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc report_state {label} {
+  puts "ECO $label:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "before"
+
+# SNAPSHOT
+# Master, location and orientation of every cell, to find what the repair
+# changed.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+
+# PORT BUFFERS
+# Every port but the clock meets a buffer inside the block. A scan port that
+# the chains' stitching joined to a flop after the flow buffered the ports has
+# none.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
+}
+proc is_diode {inst} {
+  return [string match "sg13g2_antenna*" [[$inst getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] eq "clk"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_diode $inst]} continue
+    if {[$bterm getIoType] eq "INPUT" && ![is_buffer $inst]} { set bare 1 }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer $inst]} { set bare 1 }
+  }
+  if {!$bare} continue
+  # An input's buffer takes all the port's loads; an output's buffer drives
+  # the port alone.
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+      -buffer_name eco_port_buffer$port_buffers -net_name eco_port_net$port_buffers
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$bterm getName]] -location $location \
+      -buffer_name eco_port_buffer$port_buffers -net_name eco_port_net$port_buffers
+  }
+  puts "ECO: buffer on port [$bterm getName]"
+  incr port_buffers
+}
+
+# LONG CLOCK WIRES
+# The tree builder can leave a branch buffer driving sinks a band away: in
+# the partition one drives leaf buffers and registers 1,000 um south of it,
+# and their clock pins see 360 ps of slew at the typical corner (418 ps at
+# the slow one, against a limit of 150 ps at the typical corner). A buffer goes
+# beside each group of loads that lies more than ECO_CLOCK_REACH um from its
+# driver and sees more than ECO_CLOCK_SLEW ns of slew at the slow corner, and
+# drives that group alone. The SRAMs' early branch keeps its own buffers
+# (macro_clock.tcl), since a buffer there would take from its lead.
+set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+set slew_limit $::env(ECO_CLOCK_SLEW)
+proc slow_slew {iterm} {
+  return [get_property [sta::find_pin [get_full_name_of_iterm $iterm]] slew_max]
+}
+proc center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match macro_clock* [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0} continue
+  set origin [center $driver]
+  set far {}
+  foreach load $loads {
+    if {[distance $origin [center $load]] > $reach} { lappend far $load }
+  }
+  # Far loads fall into groups of loads within half the reach of a group's
+  # first member.
+  while {[llength $far] > 0} {
+    set first [center [lindex $far 0]]
+    set group {}
+    set rest {}
+    foreach load $far {
+      if {[distance $first [center $load]] <= $reach / 2} { lappend group $load } else { lappend rest $load }
+    }
+    set far $rest
+    set worst 0.0
+    foreach load $group {
+      set worst [expr {max($worst, [slow_slew $load])}]
+    }
+    if {$worst <= $slew_limit} continue
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign [center $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::find_pin [get_full_name_of_iterm $load]]
+    }
+    set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+      -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers
+    puts [format "ECO: clock buffer on %s for %d loads at %s um, slew %.3f ns" [$net getName] [llength $group] $location $worst]
+    incr clock_buffers
+  }
+}
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+remove_rebuffer_chains
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] && $inst ni $changed} {
+    lappend changed $inst
+  }
+}
+check_placement -verbose
+
+# WIRES
+# Every net with a pin on a changed cell loses its wires, and incremental
+# routing rebuilds them.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [llength $changed] cells changed or new, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 \
+  -drc_report_iter_step 5]
+append_env_var route_args OR_SEED -or_seed 1
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_state "after, with global-route parasitics for the rebuilt nets"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO complete"
