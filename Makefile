@@ -77,26 +77,35 @@ abstract-ttd_channel: finish-ttd_channel
 	fi
 
 # ECO
-# After the flow's finish, one round of repair on the routed database
-# (flow/common/eco.tcl), timed with the sign-off extraction of that database,
-# and then the flow's final report and GDS again. It runs once for each
-# routed database and each version of the script; its stamp holds the
-# script's checksum and is newer than the routed database it repaired.
+# After the flow's finish, ECO_ROUNDS rounds of repair on the routed database
+# (flow/common/eco.tcl). Each round is timed with sign-off's extraction of
+# the database that the round before left, since a round's own figures for
+# the nets it rebuilt rest on estimates; the flow's final report follows
+# each round, and its GDS the last. The rounds run once for each routed
+# database and each version of the script and settings; the stamp holds
+# their checksum and is newer than the routed database it repaired.
+ECO_ROUNDS := 2
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
+ECO_DATA_SLEW := 1.0
+ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW)
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
-  if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && sha1sum < flow/common/eco.tcl | cmp -s - $$stamp; then \
+  checksum=$$({ cat flow/common/eco.tcl; echo $(ECO_SETTINGS); } | sha1sum); \
+  if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && [ "$$checksum" = "$$(cat $$stamp)" ]; then \
     echo "$(1): ECO done on this routed database"; \
   else \
-    echo "$(1): ECO runs" && \
-    signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
-    $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ROUTE_THREADS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-      ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
-      ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
-    grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco.log && \
-    $(call ORFS,$(1)) do-6_report do-gds NUM_CORES=$(ROUTE_THREADS) && \
-    sha1sum < flow/common/eco.tcl > $$stamp; \
+    for round in $$(seq $(ECO_ROUNDS)); do \
+      echo "$(1): ECO round $$round" && \
+      signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
+      $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco$$round NUM_CORES=$(ROUTE_THREADS) \
+        ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
+        ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
+        ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
+      grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco$$round.log && \
+      $(call ORFS,$(1)) do-6_report NUM_CORES=$(ROUTE_THREADS) || exit 1; \
+    done; \
+    $(call ORFS,$(1)) do-gds NUM_CORES=$(ROUTE_THREADS) && echo "$$checksum" > $$stamp; \
   fi
 
 # TOP

@@ -43,11 +43,51 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The flow's metal fill goes, since the router does not see it and new wires
+# would short to it, and comes back once the wires are rebuilt.
+set fills 0
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+  incr fills
+}
+puts "ECO: removed $fills metal fill shapes"
 remove_fillers
 global_route -start_incremental
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
+
+# LONG DATA WIRES
+# The repair above judges a wire by its placement estimate. A net that
+# detailed routing took around the banks, through a side strip, can be three
+# times as long: a read-address register by bank 0 is driven from the middle
+# band over about 1,400 um of wire. Each net whose loads still see more than
+# ECO_DATA_SLEW ns of slew at the slow corner gets a strong buffer beside its
+# driver, which takes all its loads.
+proc is_clock_or_supply {net} {
+  return [expr {[$net getSigType] in {POWER GROUND CLOCK}}]
+}
+set data_buffers 0
+foreach net [$block getNets] {
+  if {[is_clock_or_supply $net]} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set slew [get_property [sta::find_pin [get_full_name_of_iterm $iterm]] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  if {$driver eq "" || $worst <= $::env(ECO_DATA_SLEW)} continue
+  set box [[$driver getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \
+    -buffer_name eco_data_buffer$data_buffers -net_name eco_data_net$data_buffers
+  puts [format "ECO: data buffer on %s, slew %.3f ns" [$net getName] $worst]
+  incr data_buffers
+}
 
 # PORT BUFFERS
 # Every port but the clock meets a buffer inside the block. A scan port that
@@ -197,6 +237,36 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+
+# SRAM INPUT DIODES
+# The router's antenna check passed a rebuilt net into an SRAM address pin
+# that sign-off then found at a ratio of 362 on Metal3. Each rebuilt net that
+# ends on an SRAM input gets a diode beside that pin.
+set diodes 0
+foreach net [dict values $touched] {
+  if {[$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_diode$diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend changed $diode
+    incr diodes
+  }
+}
+if {$diodes > 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 set destroyed 0
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -205,7 +275,7 @@ foreach net [dict values $touched] {
     incr destroyed
   }
 }
-puts "ECO: [llength $changed] cells changed or new, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
+puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, $diodes diodes, wires of $destroyed nets rebuilt"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 \
@@ -225,6 +295,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+density_fill -rules $::env(FILL_CONFIG)
+puts "ECO: [llength [$block getFills]] metal fill shapes"
 
 estimate_parasitics -global_routing
 report_state "after, with global-route parasitics for the rebuilt nets"
