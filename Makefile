@@ -77,25 +77,27 @@ abstract-ttd_channel: finish-ttd_channel
 	fi
 
 # ECO
-# After the flow's finish, ECO_ROUNDS rounds of repair on the routed database
+# After the flow's finish, ECO_ROUNDS_LEVEL rounds of repair on the routed database
 # (flow/common/eco.tcl). Each round is timed with sign-off's extraction of
 # the database that the round before left, since a round's own figures for
 # the nets it rebuilt rest on estimates; the flow's final report follows
 # each round, and its GDS the last. The rounds run once for each routed
 # database and each version of the script and settings; the stamp holds
 # their checksum and is newer than the routed database it repaired.
-ECO_ROUNDS := 2
+ECO_ROUNDS_ttd_channel := 2
+# The top's first pass takes one round (run R08).
+ECO_ROUNDS_iguazu_ttd := 1
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
 ECO_DATA_SLEW := 1.0
-ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW)
+ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW)
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
-  checksum=$$({ cat flow/common/eco.tcl; echo $(ECO_SETTINGS); } | sha1sum); \
+  checksum=$$({ cat flow/common/eco.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
   if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && [ "$$checksum" = "$$(cat $$stamp)" ]; then \
     echo "$(1): ECO done on this routed database"; \
   else \
-    for round in $$(seq $(ECO_ROUNDS)); do \
+    for round in $$(seq $(ECO_ROUNDS_$(1))); do \
       echo "$(1): ECO round $$round" && \
       signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
       $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco$$round NUM_CORES=$(ROUTE_THREADS) \

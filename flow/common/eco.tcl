@@ -43,16 +43,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The flow's metal fill goes, since the router does not see it and new wires
-# would short to it, and comes back once the wires are rebuilt.
-set fills 0
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-  incr fills
-}
-puts "ECO: removed $fills metal fill shapes"
 remove_fillers
-global_route -start_incremental
+# Global routing takes the flow's layer adjustments. Without them, and with
+# no bound on its iterations, the incremental route of the partition's first
+# round spent over 25 minutes in maze routing.
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_COMMON)/pre_global_route.tcl
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -238,35 +235,6 @@ foreach inst $changed {
   }
 }
 
-# SRAM INPUT DIODES
-# The router's antenna check passed a rebuilt net into an SRAM address pin
-# that sign-off then found at a ratio of 362 on Metal3. Each rebuilt net that
-# ends on an SRAM input gets a diode beside that pin.
-set diodes 0
-foreach net [dict values $touched] {
-  if {[$net getSigType] eq "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_diode$diodes]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend changed $diode
-    incr diodes
-  }
-}
-if {$diodes > 0} {
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 set destroyed 0
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -275,8 +243,18 @@ foreach net [dict values $touched] {
     incr destroyed
   }
 }
-puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, $diodes diodes, wires of $destroyed nets rebuilt"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The flow's metal fill goes before detailed routing, since the router does
+# not see it and new wires would short to it, and comes back once the wires
+# are rebuilt.
+set fills 0
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+  incr fills
+}
+puts "ECO: removed $fills metal fill shapes"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 \
   -drc_report_iter_step 5]
