@@ -84,13 +84,18 @@ abstract-ttd_channel: finish-ttd_channel
 # each round, and its GDS the last. The rounds run once for each routed
 # database and each version of the script and settings; the stamp holds
 # their checksum and is newer than the routed database it repaired.
-ECO_ROUNDS_ttd_channel := 2
-# The top's first pass takes one round (run R08).
-ECO_ROUNDS_iguazu_ttd := 1
+# The first pass takes one round in the partition (run R07) and none at the
+# top (run R08). The long-wire buffers are off in the partition: with 126 of
+# them its incremental detailed route still had 700 violations after 16
+# iterations. The top's round with 529 of them had 6,300 violations after
+# its third iteration and was stopped.
+ECO_ROUNDS_ttd_channel := 1
+ECO_ROUNDS_iguazu_ttd := 0
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
-ECO_DATA_SLEW := 1.0
-ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW)
+ECO_DATA_SLEW_ttd_channel := 0
+ECO_DATA_SLEW_iguazu_ttd := 1.0
+ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
   checksum=$$({ cat flow/common/eco.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
@@ -101,7 +106,7 @@ eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
       echo "$(1): ECO round $$round" && \
       signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
       $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco$$round NUM_CORES=$(ROUTE_THREADS) \
-        ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
+        ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW_$(1)) \
         ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
         ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
       grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco$$round.log && \

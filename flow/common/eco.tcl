@@ -60,7 +60,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # times as long: a read-address register by bank 0 is driven from the middle
 # band over about 1,400 um of wire. Each net whose loads still see more than
 # ECO_DATA_SLEW ns of slew at the slow corner gets a strong buffer beside its
-# driver, which takes all its loads.
+# driver, which takes all its loads. An ECO_DATA_SLEW of 0 turns this off.
 proc is_clock_or_supply {net} {
   return [expr {[$net getSigType] in {POWER GROUND CLOCK}}]
 }
@@ -77,7 +77,7 @@ foreach net [$block getNets] {
       if {$slew ne "" && $slew > $worst} { set worst $slew }
     }
   }
-  if {$driver eq "" || $worst <= $::env(ECO_DATA_SLEW)} continue
+  if {$::env(ECO_DATA_SLEW) <= 0 || $driver eq "" || $worst <= $::env(ECO_DATA_SLEW)} continue
   set box [[$driver getInst] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \

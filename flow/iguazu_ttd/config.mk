@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/ttd_channel.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/ttd_channel_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/ttd_channel_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/ttd_channel_typ.lib
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/6_final.gds
 endif
 
 # FLOORPLAN
