@@ -193,17 +193,10 @@ test ci:
 	scripts/ci.sh
 
 # PICTURE
-# The README's picture of the placed top, rendered by KLayout from a DEF.
-PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+# The README's picture of the final top, rendered by KLayout from its GDS.
 .PHONY: picture
-picture: place-iguazu_ttd
-	@mkdir -p $(BUILD)/picture
-	echo 'read_db $(call RESULTS,iguazu_ttd)/3_place.odb; write_def $(BUILD)/picture/iguazu_ttd.def' > $(BUILD)/picture/write_def.tcl
-	openroad -no_init -exit $(BUILD)/picture/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/iguazu_ttd.def doc/layout.png 800 500 \
-	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	  $(call RESULTS,ttd_channel)/ttd_channel.lef
+picture: finish-iguazu_ttd
+	$(PYTHON_EXE) scripts/gds_picture.py $(call RESULTS,iguazu_ttd)/6_final.gds doc/layout.png 1000 625
 
 # SIGN-OFF
 # `make signoff` builds both levels to GDS, runs `signoff run` on each, the

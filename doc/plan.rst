@@ -360,6 +360,16 @@ The top's own logic came to 12,994 cells, close to its estimate of 12,000.
 The block therefore holds about 38,000 unique logic cells and about 114,000 placed logic cells, before the buffers, scan and clock cells that the flow adds, instead of the 84,000 first estimated.
 Resolution 2^-8 of a sample keeps the interpolation error of the model's test within its bound (``model/test_model.py``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cc62a8d, the last commit that changed ``rtl/``; the first full pass (runs R07 to R09) is built from it.
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit, and coverage is part of CI.
+
+The first full pass called for no change to the RTL.
+The worst path after placement runs from ``u_interpolator/fraction_h2`` to all four Farrow units (-0.90 ns before the tree's repair, run R05); the repair after the clock tree met it (+0.28 ns), and the routed partition's figures are in run R07.
+One copy of that register per Farrow unit is the remedy if a later run misses there.
+
 Floorplan
 ---------
 

@@ -122,13 +122,13 @@ flat-timing-broken: $(TIMING_DEPENDS)
 	@mkdir -p $(TIMING_BROKEN)
 	! $(call timing_session,iguazu_ttd,func,slow,$(TIMING_BROKEN)/missing_spef.rpt,flat_timing.tcl,\
 	  TIMING_PARTITION_SPEF=$(TIMING_BROKEN)/absent_%.spef) > $(TIMING_BROKEN)/missing_spef.log 2>&1
-	grep 'missing input .*absent_slow.spef' $(TIMING_BROKEN)/missing_spef.log
+	grep 'missing input .*absent_slow[_.]' $(TIMING_BROKEN)/missing_spef.log
 	$(call timing_session,ttd_channel,func,slow,,inject_slow_path.tcl,\
 	  TIMING_BROKEN_PORT=seg_valid TIMING_BROKEN_LENGTH=32 TIMING_BROKEN_DIR=$(TIMING_BROKEN)) \
 	  > $(TIMING_BROKEN)/inject.log 2>&1
 	grep '^Delay chain' $(TIMING_BROKEN)/inject.log
 	! $(call timing_session,iguazu_ttd,func,slow,$(TIMING_BROKEN)/slow_path.rpt,flat_timing.tcl,\
-	  TIMING_PARTITION_NETLIST=$(TIMING_BROKEN)/ttd_channel.v TIMING_PARTITION_SPEF=$(TIMING_BROKEN)/ttd_channel_%.spef) \
+	  TIMING_PARTITION_NETLIST=$(TIMING_BROKEN)/ttd_channel.v TIMING_PARTITION_SPEF=$(TIMING_BROKEN)/ttd_channel_slow.spef) \
 	  > $(TIMING_BROKEN)/slow_path.log 2>&1
 	grep -E '^FLAT +func +slow +setup .*crossing WNS +-[0-9]' $(TIMING_BROKEN)/slow_path.log
 	grep -m 1 'slow_path31/X' $(TIMING_BROKEN)/slow_path.rpt

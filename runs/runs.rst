@@ -2,7 +2,8 @@ Runs
 ====
 
 Slow corner (slow_1p08V_125C), 5% OCV, 0.26 ns setup uncertainty, ideal clocks before the clock tree.
-Hold, global-route overflow and DRC are not measured before routing; a dash means the run did not reach that point.
+Hold, global-route overflow and DRC are not measured before routing; a dash means the run did not reach that point or did not measure it.
+Sign-off rows give sign-off's worst setup, TNS and hold over all corners; hold at sign-off is the worst corner's.
 
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
 run    level        FRAC_BITS, outline (um)   stage reached   WNS (ns)  TNS (ns)   hold (ns)  overflow  DRC    area
@@ -20,4 +21,9 @@ R05    ttd_channel  8, 811.2 x 1,731.24       clock tree      +0.28     0.00    
 R05    ttd_channel  8, 811.2 x 1,731.24       global route    +0.02     0.00       +0.06      0         --     50.3% of free area by synthesized logic
 R05    ttd_channel  8, 811.2 x 1,731.24       detailed route  --        --         --         --        0      router's own count; not extracted
 R06    iguazu_ttd   8, 3,345.6 x 2,090.34     clock tree      -0.03     -0.03      +0.05      --        --     estimate on R04's partition views; 646 hold buffers
+R07    ttd_channel  8, 811.2 x 1,731.24       detailed route  +0.03     0.00       --         0         0      flow's figures; 0 router violations
+R07    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.57     --         -0.080     --        --     before the ECO; 5 checks failed
+R07    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.44     -5.57      -0.056     --        --     after one ECO round and a new fill; electrical, slack, antenna open
+R08    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.12     -0.43      +0.05      28 / 0    --     first / second adjustments; 230 hold buffers
+R08    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -1.55     -49.49     -0.097     --        --     no ECO round; electrical, slack open; flat: -1.78 setup, -0.59 hold
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

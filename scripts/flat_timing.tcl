@@ -56,7 +56,8 @@ sta::redirect_file_begin $report_file
 puts "Flat timing of $level, mode $mode, corner $corner"
 puts "Top netlist: $::env(TIMING_TOP_NETLIST)"
 puts "Partition netlist: $::env(TIMING_PARTITION_NETLIST)"
-puts "Parasitics: [string map [list % $corner] $::env(TIMING_TOP_SPEF)], [string map [list % $corner] $::env(TIMING_PARTITION_SPEF)] at $partition_instances"
+set spef_corner [expr {[info exists ::env(TIMING_SPEF_CORNER_$corner)] ? $::env(TIMING_SPEF_CORNER_$corner) : $corner}]
+puts "Parasitics: [string map [list % $spef_corner] $::env(TIMING_TOP_SPEF)], [string map [list % $spef_corner] $::env(TIMING_PARTITION_SPEF)] at $partition_instances"
 puts ""
 puts [join $summary \n]
 foreach {check side} {setup max hold min} {

@@ -4,49 +4,54 @@ Iguazu-TTD is the true-time-delay steering block of a LEO ground-terminal receiv
 It delays four subarray channels by programmed, slowly moving amounts (up to 8.5 us, with a cubic Lagrange interpolator for the fraction) and sums them into one beam, two complex samples per clock.
 Four identical hardened partitions `ttd_channel` (each a 2,048-sample ring in four two-port 512x32 SRAMs, the trajectory integrators and four Farrow units) stand under the top `iguazu_ttd`, which holds the segment queue (two 256x32 SRAMs), the time base, the beam unit, the control-ring slave and the front-end's through bus.
 
-![Top placement: four partitions along the south edge, the band with the queue macros above them](doc/layout.png)
+![The top's final GDS: four partitions along the south edge, each with its four ring SRAMs, and the band with the two queue SRAMs above them](doc/layout.png)
 
-The picture is the top after detailed placement (run R03), made by `make picture`.
+The picture is the top's final GDS (run R08), made by `make picture`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 1b09948 (runs R01 to R04) and of commit 9a97f50 (runs R05 and R06); each run is recorded in `runs/`.
-Nothing is signed off yet: the partition has been globally routed but not yet detailed-routed, the top has reached its clock tree only on the partition's earlier views, and `signoff run` has been run only on its function, coverage, crossing and early constraint checks.
+Runs R01 to R04 come from the RTL and flow of commit 1b09948, R05 and R06 from commit 9a97f50, and R07 and R08, the first full pass, from the RTL of commit cc62a8d (the freeze) and the flow of this commit; each run is recorded in `runs/`.
+**Nothing is signed off.** Both levels have a GDS and a whole `signoff run` (runs R07 and R08); every miss is listed in `signoff/pending` and below.
 
 | target | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition after global route WNS +0.02 ns (flow's estimate, not extracted); top after clock tree -0.03 ns on the partition's earlier views (estimate) | R05, R06 |
-| setup uncertainty 0.26 ns, hold 50 ps, hold at fast | in the SDC; flow's hold slack over both corners +0.06 ns in the partition after global route, +0.05 ns at the top after its tree (estimate) | R05, R06 |
+| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition setup -0.443 ns (24 endpoints, window to Farrow); top -1.552 ns (95 endpoints, beam unit sums): **miss** | R07, R08 |
+| hold at every corner, 50 ps uncertainty | partition -0.056 ns at fast (one scan input); top -0.097 ns at slow (partition 3's samples into the band, 15 endpoints): **miss** | R07, R08 |
+| slew, capacitance, port buffers | partition 29 pins over the slew limit, 5 over 300 fF; top 105 and 176, and 6 scan ports unbuffered: **miss** | R07, R08 |
+| clock slew 150 ps at typical, clocks propagated | sign-off `clocks` passes at both levels | R07, R08 |
+| SRAM clock about 0.8 ns ahead of the registers (review R9) | flow: 0.79 ns (partition), 0.83 ns (top queue SRAMs) at slow; own measurement on the final layout in the runs' records | R07, R08 |
 | control ring on its own 20 MHz clock | toggle handshakes; testbench passes with clk and ring_clk asynchronous | bench |
-| modes `func` and `shift` at 20 MHz, full scan, clock gating | both mode SDCs pass the early sign-off; 4 chains per partition, 4 + 1 in the top; one clock gate per partition | CI |
-| port budgets (3.5, 4.3, 3.9, 3.5, 25 ns) | in the SDC with `at_mean_arrival`; early sign-off passes at both levels | CI |
+| modes `func` and `shift` at 20 MHz, full scan, clock gating | both modes timed at every corner; 4 chains per partition, 4 + 1 at the top; scan shift through every chain of both final netlists passes (`make gate-sims`) | R07, R08 |
+| port budgets (3.5, 4.3, 3.9, 3.5, 25 ns) | sign-off `sdc` and `constrained` pass at both levels | R07, R08 |
 | outline about 1.6:1 | 3,345.6 x 2,090.34 um (1.60:1) | R03 |
-| utilization 52% partition, 50% top's own logic | 50.3% (partition, strips included); 30.6% (top band): miss | R05, R03 |
+| utilization 52% partition, 50% top's own logic | 50.3% (partition); 30.6% (top band): **miss** | R05, R03 |
 | channels between partitions at most 30 um | 20.16 um, empty | R03 |
-| pin edges | every port on its edge (floorplan check) | R02, R03 |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | settings and placed databases checked | R02, R03 |
-| static IR drop 3% (1.5% + 1.5%) | not run | -- |
-| macros only from the new release | set-up drops `RM_IHPSG13_2P_1024x32_c2_bm_bist` | -- |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | routed: no wire on TopMetal2 at either level | R07, R08 |
+| static IR drop 3% (1.5% + 1.5%) | sign-off `ir` passes in the partition; the split in the runs' records | R07, R08 |
+| DRC, LVS, antennas | see the runs' records; one antenna miss in the partition (ratio 362 against 200 on one net into an SRAM address pin) | R07, R08 |
 | latency at most 20 cycles, equal to the model's | 18 measured, model 18 | bench |
 | throughput two beam samples per clock | 2.0 | bench |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 | R01 |
 
+RTL freeze: the RTL is frozen at commit cc62a8d (`doc/plan.rst`, RTL freeze).
+
 ## Open
 
-- Detailed routing, GDS, the partition's views from its final database, the top from its views to GDS, hand-off views (`make handoff`) and the whole `signoff run` at both levels.
-- The SRAMs hang on an early clock branch (0.79 ns ahead of the register mean at the slow corner in the partition, run R05); the project's own clock and skew measurement on the final layout has not run.
-- The top's tree balances its registers against the partitions' internal clock latency, which puts them at a mean of 4.8 ns at the slow corner (run R06); lowering the partition's insertion delay (2.1 to 3.0 ns behind its clock gate) is the next step of the clock work.
+- Timing and electrical misses at both levels (above). The partition had one ECO round on the routed database; its buffers for long routed wires are off, since with them the incremental detailed route did not converge, and its own timing of the rebuilt nets was optimistic (it read +0.07 ns where sign-off reads -0.44). The top had no ECO round in this pass.
+- The top was placed and routed on the partition's views after its first ECO trial; it was not rebuilt on the final views, which its sign-off reads. `make` from a clean checkout builds the top on the final views.
 - The top's band is larger than its measured logic needs (30.6% against 50%); the plan keeps the 302.4 um band of review finding R5.
+- In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
-- The scan shift and four-state simulations (`make gate-sims`) pass on netlists written from the partition's clock-tree database and the top's placed database (`SIM_STAGE=early`), not yet on final netlists. The target checks (`make targets-LEVEL`) have run only on placed databases. Flat timing and `make signoff` do not exist yet.
-- Coverage runs in CI (100% of lines, 99.5% of branches at the top); the RTL is not frozen yet.
+- The locked cell counts (36,000 per partition) are about twice the requirements' estimate of 18,000; the design at `FRAC_BITS` 8 has 25,270 logic cells per partition.
 
 ## Using it
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
-- `make place-ttd_channel`, `make place-iguazu_ttd` build the levels through placement; `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
-- `make picture` writes `doc/layout.png`.
+- `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
+- `make` (`make handoff`) builds both levels to GDS and writes the hand-off views to `build/handoff/`: GDS, netlist, SPEF and SDC of each level, the partition's LEF and its Liberty view at each corner, and the pin order.
+- `make signoff` builds both levels, runs `signoff run` on each (the partition first) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`.
+- `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO round (`flow/common/eco.tcl`). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
+- `make picture` writes `doc/layout.png` from the top's GDS.
 
-Documents: `doc/plan.rst` (specification, floorplan and clocking), `doc/interface.rst` (ports, registers, ring frames, conflict outcomes, resets), `doc/design_review.rst`, `doc/verification.rst`.
+Documents: `doc/plan.rst` (specification, floorplan, clocking and RTL freeze), `doc/interface.rst` (ports, registers, ring frames, conflict outcomes, resets), `doc/design_review.rst`, `doc/verification.rst`, `runs/runs.rst`.
