@@ -104,7 +104,14 @@ Final sign-off
    OPEN  antenna      u_bank3/net6717 on Metal3 at u_bank3/u_macro/A_ADDR[4] (ratio 361.59, at most 200.00)
 
 The clock slews, the port buffers and the earlier hold miss at the SRAM inputs are gone; the other checks pass as in the first run.
-The verdict line and the drc result are in ``runs/signoff.csv`` and in the closing lines below.
+``drc`` passed as well (3 of 3 items, the SRAMs as the kit's black boxes; density not checked), and 26 checks passed in all.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ttd_channel (not signed off): 26 passed; failed: record; open: antenna, slack, electrical
+
+``record`` failed only on a pending row for it under which nothing failed (the run wrote the first figures to ``runs/signoff.csv``); the row has been removed, and the run has not been repeated since.
+Without that row the verdict would have been OPEN.
 
 Own clock report on the final layout
 ------------------------------------
@@ -123,5 +130,7 @@ Every clock pin is within its slew limit at both corners and in both modes.
 
 Gate-level checks
 -----------------
+
+``make targets-ttd_channel``: utilization 50.4% of the 773,051 um2 of free rows by the synthesized logic (target 52% within 5 points), PASS; the check fails on a database with every second cell removed (25.2%), as it must.
 
 ``make gate-sims`` on ``6_final.v``: the scan shift through all four chains (417, 417, 417 and 415 flops, 128 bits each) and the four-state run pass; the scan check fails on a lost scan enable and on a cut chain, and the four-state check on a state register with its reset tied off, as they must.

@@ -49,7 +49,8 @@ proc unescape {name} {
   return $name
 }
 
-set source [open [string map {% slow} $::env(TIMING_PARTITION_SPEF)]]
+set spef_corner [expr {[info exists ::env(TIMING_SPEF_CORNER_slow)] ? $::env(TIMING_SPEF_CORNER_slow) : "slow"}]
+set source [open [string map [list % $spef_corner] $::env(TIMING_PARTITION_SPEF)]]
 set sink [open $out/ttd_channel_slow.spef w]
 set names [dict create]
 set replaced ""

@@ -12,14 +12,15 @@ The picture is the top's final GDS (run R08), made by `make picture`.
 
 Runs R01 to R04 come from the RTL and flow of commit 1b09948, R05 and R06 from commit 9a97f50, and R07 and R08, the first full pass, from the RTL of commit cc62a8d (the freeze) and the flow of this commit; each run is recorded in `runs/`.
 **Nothing is signed off.** Both levels have a GDS and a whole `signoff run` (runs R07 and R08); every miss is listed in `signoff/pending` and below.
+The partition's run passed 26 checks, drc and lvs among them, and ended `SIGNOFF FAIL` only on a superfluous pending row for `record` (since removed), with electrical, slack and antenna open.
 
 | target | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition setup -0.443 ns (24 endpoints, window to Farrow); top -1.552 ns (95 endpoints, beam unit sums): **miss** | R07, R08 |
-| hold at every corner, 50 ps uncertainty | partition -0.056 ns at fast (one scan input); top -0.097 ns at slow (partition 3's samples into the band, 15 endpoints): **miss** | R07, R08 |
+| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition setup -0.443 ns (24 endpoints, window to Farrow); top -1.552 ns (95 endpoints, beam unit sums); flat -1.779 ns: **miss** | R07, R08 |
+| hold at every corner, 50 ps uncertainty | partition -0.056 ns at fast (one scan input); top -0.097 ns at slow (partition 3's samples into the band, 15 endpoints); flat across the hierarchy -0.589 ns at slow: **miss** | R07, R08 |
 | slew, capacitance, port buffers | partition 29 pins over the slew limit, 5 over 300 fF; top 105 and 176, and 6 scan ports unbuffered: **miss** | R07, R08 |
 | clock slew 150 ps at typical, clocks propagated | sign-off `clocks` passes at both levels | R07, R08 |
-| SRAM clock about 0.8 ns ahead of the registers (review R9) | flow: 0.79 ns (partition), 0.83 ns (top queue SRAMs) at slow; own measurement on the final layout in the runs' records | R07, R08 |
+| SRAM clock about 0.8 ns ahead of the registers (review R9) | measured on the final layout at slow (`make clock-report-LEVEL`): 0.53 ns in the partition (**miss**; the flow's placement estimate read 0.79), 0.98 ns for the top's queue SRAMs | R07, R08 |
 | control ring on its own 20 MHz clock | toggle handshakes; testbench passes with clk and ring_clk asynchronous | bench |
 | modes `func` and `shift` at 20 MHz, full scan, clock gating | both modes timed at every corner; 4 chains per partition, 4 + 1 at the top; scan shift through every chain of both final netlists passes (`make gate-sims`) | R07, R08 |
 | port budgets (3.5, 4.3, 3.9, 3.5, 25 ns) | sign-off `sdc` and `constrained` pass at both levels | R07, R08 |
@@ -27,8 +28,8 @@ Runs R01 to R04 come from the RTL and flow of commit 1b09948, R05 and R06 from c
 | utilization 52% partition, 50% top's own logic | 50.3% (partition); 30.6% (top band): **miss** | R05, R03 |
 | channels between partitions at most 30 um | 20.16 um, empty | R03 |
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | routed: no wire on TopMetal2 at either level | R07, R08 |
-| static IR drop 3% (1.5% + 1.5%) | sign-off `ir` passes in the partition; the split in the runs' records | R07, R08 |
-| DRC, LVS, antennas | see the runs' records; one antenna miss in the partition (ratio 362 against 200 on one net into an SRAM address pin) | R07, R08 |
+| static IR drop 3% (1.5% + 1.5%) | sign-off `ir` passes in the partition; the top's and the split in run R08's record | R07, R08 |
+| DRC, LVS, antennas | partition: drc, lvs and routing pass; one antenna miss (ratio 362 against 200 on one net into an SRAM address pin). Top: routing and antenna pass; drc and lvs in run R08's record | R07, R08 |
 | latency at most 20 cycles, equal to the model's | 18 measured, model 18 | bench |
 | throughput two beam samples per clock | 2.0 | bench |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 | R01 |
@@ -39,6 +40,8 @@ RTL freeze: the RTL is frozen at commit cc62a8d (`doc/plan.rst`, RTL freeze).
 
 - Timing and electrical misses at both levels (above). The partition had one ECO round on the routed database; its buffers for long routed wires are off, since with them the incremental detailed route did not converge, and its own timing of the rebuilt nets was optimistic (it read +0.07 ns where sign-off reads -0.44). The top had no ECO round in this pass.
 - The top was placed and routed on the partition's views after its first ECO trial; it was not rebuilt on the final views, which its sign-off reads. `make` from a clean checkout builds the top on the final views.
+- The partitions' boundary registers are clocked 0.88 to 1.03 ns ahead of the top's registers at their ports (run R08's clock report): the top's tree is balanced to more latency than the partitions have, and flat timing shows the hold misses it causes.
+- The partition's register skew is 0.75 ns between its gated and free clock branches.
 - The top's band is larger than its measured logic needs (30.6% against 50%); the plan keeps the 302.4 um band of review finding R5.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
