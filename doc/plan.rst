@@ -347,6 +347,8 @@ Every SRAM, the queue macros included, is clocked about 0.8 ns ahead of the regi
 The macros' input setup is negative or below 0.5 ns, so they can afford it, and the read path gains the same 0.8 ns.
 Delay cells on the SRAM inputs cover the rest of the DIN hold.
 The project's skew script measures the offset at each corner.
+On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead falls short of the plan.
+The top's tree puts its registers 0.9 to 1.0 ns after the partitions' boundary registers; it is to be balanced to the partitions' measured latency (about 0.9 ns to the pin and 2.2 ns inside at the slow corner).
 
 ``ring_clk`` has its own small tree at the west end of the band.
 
