@@ -53,7 +53,10 @@ The GDS was merged after the partition's final GDS existed.
 Sign-off
 --------
 
-``signoff run signoff/iguazu_ttd.toml -j 8 --record`` (patience 4):
+``signoff run signoff/iguazu_ttd.toml -j 8 --record`` (patience 4) ran its checks up to ``routing`` (1,255 s) and then stopped without a verdict line: the process was gone, and ir, lvs, drc, rtl, mutants, faults, levels and record have no result from it.
+This is not a completed whole run.
+Those checks were then started again with ``--only ir,lvs,drc,rtl,mutants,faults,levels`` and their own ``--out`` (a partial run, no sign-off); their results are at the end of this record.
+The checks that the whole run did complete:
 
 .. code-block:: text
 
@@ -70,7 +73,8 @@ Sign-off
                       output_hold/func/slow_1p08V_125C: -0.093655 ns, u_channel3/scan_out[3] to scan_out[15]
                       hold/func/fast_1p32V_m40C: -0.024592 ns, u_channel3/sts_state[0] to u_band3/state[0]$_DFF_PN0_/D; 5 endpoints
 
-The misses were written to ``signoff/pending`` while the run went on; the checks that ran before that show FAIL in its log, and the rest of the verdict is in the closing lines below.
+The misses were written to ``signoff/pending`` while the run went on, so its log shows them as FAIL.
+Also passed: lock, design, size, bench, structure, placement, grid, parasitics, equiv, corners, coverage, macros, exceptions, constrained, sdc and power.
 Sign-off times the partitions by their Liberty views, not flat.
 
 Flat timing and clock trees

@@ -11,7 +11,7 @@ The picture is the top's final GDS (run R08), made by `make picture`.
 ## Targets and results
 
 Runs R01 to R04 come from the RTL and flow of commit 1b09948, R05 and R06 from commit 9a97f50, and R07 and R08, the first full pass, from the RTL of commit cc62a8d (the freeze) and the flow of this commit; each run is recorded in `runs/`.
-**Nothing is signed off.** Both levels have a GDS and a whole `signoff run` (runs R07 and R08); every miss is listed in `signoff/pending` and below.
+**Nothing is signed off.** Both levels have a GDS. The partition has a whole `signoff run` (run R07); the top's whole run stopped without a verdict after its routing check, and its last checks ran again as a partial run (run R08). Every miss found is listed in `signoff/pending` and below.
 The partition's run passed 26 checks, drc and lvs among them, and ended `SIGNOFF FAIL` only on a superfluous pending row for `record` (since removed), with electrical, slack and antenna open.
 
 | target | measured | run |
@@ -38,6 +38,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d (`doc/plan.rst`, RTL freeze).
 
 ## Open
 
+- A whole `signoff run` of the top to its verdict.
 - Timing and electrical misses at both levels (above). The partition had one ECO round on the routed database; its buffers for long routed wires are off, since with them the incremental detailed route did not converge, and its own timing of the rebuilt nets was optimistic (it read +0.07 ns where sign-off reads -0.44). The top had no ECO round in this pass.
 - The top was placed and routed on the partition's views after its first ECO trial; it was not rebuilt on the final views, which its sign-off reads. `make` from a clean checkout builds the top on the final views.
 - The partitions' boundary registers are clocked 0.88 to 1.03 ns ahead of the top's registers at their ports (run R08's clock report): the top's tree is balanced to more latency than the partitions have, and flat timing shows the hold misses it causes.
