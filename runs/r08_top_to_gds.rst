@@ -109,3 +109,15 @@ The partitions' boundary registers run 0.88 to 1.03 ns ahead of the top register
 That offset is the cause of the flat hold misses at the boundary, and balancing the top's tree to the partitions' measured latency is the first clock work of the next pass.
 
 ``make gate-sims``: the scan shift through all 21 chains and the four-state run pass on the top's final netlist with the partitions' final netlists; both fail on their planted faults, as they must.
+
+Partial run of the last checks
+------------------------------
+
+``signoff run signoff/iguazu_ttd.toml --only ir,lvs,drc,rtl,mutants,faults,levels --out build/signoff_rest/iguazu_ttd -j 14``, as far as it had come when this record was written (28 minutes in):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1151 s
+   PASS  rtl          7 of 7 items passed, 1171 s
+
+ir, lvs, drc, faults and levels had no result yet; they are not judged in this run record, and the top's IR split, DRC and LVS stay open.

@@ -28,8 +28,8 @@ The partition's run passed 26 checks, drc and lvs among them, and ended `SIGNOFF
 | utilization 52% partition, 50% top's own logic | 50.3% (partition); 30.6% (top band): **miss** | R05, R03 |
 | channels between partitions at most 30 um | 20.16 um, empty | R03 |
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | routed: no wire on TopMetal2 at either level | R07, R08 |
-| static IR drop 3% (1.5% + 1.5%) | sign-off `ir` passes in the partition; the top's and the split in run R08's record | R07, R08 |
-| DRC, LVS, antennas | partition: drc, lvs and routing pass; one antenna miss (ratio 362 against 200 on one net into an SRAM address pin). Top: routing and antenna pass; drc and lvs in run R08's record | R07, R08 |
+| static IR drop 3% (1.5% + 1.5%) | sign-off `ir` passes in the partition (1.5% bar); the top's and the split not judged yet | R07, R08 |
+| DRC, LVS, antennas | partition: drc, lvs and routing pass; one antenna miss (ratio 362 against 200 on one net into an SRAM address pin). Top: routing and antenna pass; drc and lvs not judged yet (their partial run had not ended at landing) | R07, R08 |
 | latency at most 20 cycles, equal to the model's | 18 measured, model 18 | bench |
 | throughput two beam samples per clock | 2.0 | bench |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 | R01 |
