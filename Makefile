@@ -23,7 +23,7 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
   $(sort $(wildcard flow/$(1)/*.tcl))
 place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
   flow/common/check_legal.tcl
-cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl
+cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/partition_clock.tcl
 route_inputs = flow/common/pre_global_route.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 define stage_stamp
@@ -84,17 +84,18 @@ abstract-ttd_channel: finish-ttd_channel
 # each round, and its GDS the last. The rounds run once for each routed
 # database and each version of the script and settings; the stamp holds
 # their checksum and is newer than the routed database it repaired.
-# The first pass takes one round in the partition (run R07) and none at the
-# top (run R08). The long-wire buffers are off in the partition: with 126 of
-# them its incremental detailed route still had 700 violations after 16
-# iterations. The top's round with 529 of them had 6,300 violations after
-# its third iteration and was stopped.
+# The long-wire buffers are off at both levels: with 126 of them the
+# partition's incremental detailed route still had 700 violations after 16
+# iterations (run R07). The top's first round (run R08) added 529 of them and
+# was stopped with 6,314 violations after three iterations; its incremental
+# global route then lacked the top's own layer capacity, which the ECO now
+# reads (GLOBAL_ROUTE_CAPACITY_TCL).
 ECO_ROUNDS_ttd_channel := 1
-ECO_ROUNDS_iguazu_ttd := 0
+ECO_ROUNDS_iguazu_ttd := 1
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
 ECO_DATA_SLEW_ttd_channel := 0
-ECO_DATA_SLEW_iguazu_ttd := 1.0
+ECO_DATA_SLEW_iguazu_ttd := 0
 ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
@@ -200,7 +201,7 @@ picture: finish-iguazu_ttd
 
 # SIGN-OFF
 # `make signoff` builds both levels to GDS, runs `signoff run` on each, the
-# partition first (the top's check `levels` reads the partition's run), and
+# partition's first (the top's check `levels` reads the partition's run), and
 # then the project's own checks, each with the twin that must fail on a bad
 # input. Every step runs even when an earlier one failed; the summary lists
 # each step's verdict and the target fails if any step failed. A signoff run
@@ -221,14 +222,23 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
 	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -E '^SIGNOFF (PASS|OPEN)$$'
 
+# The partition's sign-off runs beside the top's build, which needs only the
+# partition's views; the top's sign-off waits for both.
+signoff_step = if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).make.log 2>&1; \
+  then echo "PASS $(1)"; else echo "FAIL $(1) (log $(SIGNOFF_LOGS)/$(1).make.log)"; fi \
+  $(if $(filter signoff-%,$(1)),; tail -n 1 $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$(1)).log 2>/dev/null | sed 's/^/  /')
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@for step in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
+	@rm -f $(SIGNOFF_LOGS)/summary.txt $(SIGNOFF_LOGS)/*.part
+	@{ $(call signoff_step,abstract-ttd_channel); } | tee $(SIGNOFF_LOGS)/summary.txt
+	@{ $(call signoff_step,signoff-ttd_channel); } > $(SIGNOFF_LOGS)/partition.part & \
+	  { $(call signoff_step,finish-iguazu_ttd); } > $(SIGNOFF_LOGS)/top.part; \
+	  wait; cat $(SIGNOFF_LOGS)/partition.part $(SIGNOFF_LOGS)/top.part | tee -a $(SIGNOFF_LOGS)/summary.txt
+	@for step in signoff-iguazu_ttd $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.make.log 2>&1; \
 	  then echo "PASS $$step"; else echo "FAIL $$step (log $(SIGNOFF_LOGS)/$$step.make.log)"; fi; \
 	  case $$step in signoff-*) tail -n 1 $(SIGNOFF_LOGS)/$${step#signoff-}.log 2>/dev/null | sed 's/^/  /';; esac; \
-	done | tee $(SIGNOFF_LOGS)/summary.txt
+	done | tee -a $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
 
 # CHECKS OF THE PROJECT'S OWN

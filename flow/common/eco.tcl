@@ -44,11 +44,18 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-# Global routing takes the flow's layer adjustments. Without them, and with
+# Global routing takes the flow's layer adjustments, the level's own
+# capacity included. Without them, and with
 # no bound on its iterations, the incremental route of the partition's first
 # round spent over 25 minutes in maze routing.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_COMMON)/pre_global_route.tcl
+# The top's own capacity: with the partition's, its first global route
+# overflowed 28 times (run R08), and the ECO round there, which ran without
+# it, left 6,314 violations after three detailed-route iterations.
+if {[info exists ::env(GLOBAL_ROUTE_CAPACITY_TCL)]} {
+  source $::env(GLOBAL_ROUTE_CAPACITY_TCL)
+}
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # ELECTRICAL REPAIR
@@ -139,8 +146,11 @@ set slew_limit $::env(ECO_CLOCK_SLEW)
 proc slow_slew {iterm} {
   return [get_property [sta::find_pin [get_full_name_of_iterm $iterm]] slew_max]
 }
+# A pin's own shapes, not its cell's outline: a partition's clock pin lies
+# on its edge, and a buffer at the partition's centre would be legalized
+# 880 um away.
 proc center {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc distance {a b} {

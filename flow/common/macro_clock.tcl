@@ -1,6 +1,8 @@
 # EARLY SRAM CLOCK BRANCH
 # Every SRAM is clocked MACRO_CLOCK_LEAD ahead of the register tree's mean at
-# the slow corner. The branch starts at the clock port: a root buffer beside
+# the slow corner. The branch is sized on placement parasitics, so it aims
+# MACRO_CLOCK_LEAD_MARGIN further ahead where the extracted layout has
+# shown the lead to fall short. The branch starts at the clock port: a root buffer beside
 # the port, delay cells behind it, a trunk buffer at the centre of the SRAMs
 # and one leaf buffer at each SRAM's clock pins. Delay cells are added until
 # the slowest SRAM pin comes within 0.1 ns of its target.
@@ -89,7 +91,8 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival $::env(EARLY_CLOCK_NAME) slow] - $::env(MACRO_CLOCK_LEAD)}]
+set lead [expr {$::env(MACRO_CLOCK_LEAD) + ([info exists ::env(MACRO_CLOCK_LEAD_MARGIN)] ? $::env(MACRO_CLOCK_LEAD_MARGIN) : 0.0)}]
+set target [expr {[mean_clock_arrival $::env(EARLY_CLOCK_NAME) slow] - $lead}]
 set arrival [latest_macro_arrival]
 puts [format "SRAM clock: register mean less lead %.3f ns, SRAM branch %.3f ns" $target $arrival]
 set delays 0
@@ -115,4 +118,4 @@ detailed_placement
 estimate_parasitics -placement
 set arrival [latest_macro_arrival]
 puts [format "SRAM clock: branch of %d delay cells, slowest SRAM pin %.3f ns, lead %.3f ns at the slow corner" \
-  $delays $arrival [expr {$target + $::env(MACRO_CLOCK_LEAD) - $arrival}]]
+  $delays $arrival [expr {$target + $lead - $arrival}]]

@@ -1,3 +1,9 @@
+# At the top, the register tree's delay chain is first trimmed to the
+# partitions' clock arrival (partition_clock.tcl); the SRAM branch then
+# takes its lead from the trimmed register tree.
+if {[info exists ::env(PARTITION_MASTER)]} {
+  source $::env(FLOW_COMMON)/partition_clock.tcl
+}
 source $::env(FLOW_COMMON)/macro_clock.tcl
 
 # CONSTRAINTS AFTER THE TREE

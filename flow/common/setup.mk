@@ -49,7 +49,11 @@ export MACRO_PLACE_HALO = 4 4
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# A buffer every 200 um in place of 100 took three levels out of the
+# partition's tree and its mean register latency from 2.06 to 1.80 ns at the
+# slow corner, at equal skew and hold buffers, in a trial on the partition's
+# placed database (run R07); the top took 200 in run R08.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl

@@ -40,6 +40,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
+# The top's own global-routing capacity, read by the flow's global route and
+# by the ECO's incremental one.
+export GLOBAL_ROUTE_CAPACITY_TCL = $(FLOW_DIR)/route_capacity.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -48,12 +51,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 
 # CLOCK TREE
-# The top is 3.3 mm wide. A buffer every 200 um in place of 100 took three
-# levels out of the partition's tree and its mean register latency from
-# 2.06 to 1.80 ns at the slow corner, at equal skew and hold buffers, in a
-# trial on the partition's placed database (run R07); the partition kept 100
-# in this pass.
-export CTS_BUF_DISTANCE = 200
+# The register tree's delay chain is trimmed to the partitions' clock
+# arrival after the tree is built (partition_clock.tcl); the margin is run
+# R08's difference between placement estimates and the extracted layout.
+export PARTITION_MASTER = ttd_channel
+export PARTITION_CLOCK_VIEW = $(PARTITION_VIEWS)/ttd_channel_slow.lib
+export PARTITION_CLOCK_MARGIN = 0.65
 
 # SCAN
 export SCAN_PLAN = clk 16 17 18 19 ring_clk 20

@@ -32,6 +32,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 
+# CLOCK TREE
+# The SRAMs' lead read 0.53 ns on run R07's extracted layout, where the
+# placement estimate that sized the branch read 0.83 ns.
+export MACRO_CLOCK_LEAD_MARGIN = 0.3
+
 # SCAN
 export SCAN_PLAN = clk 0 1 2 3
 export SCAN_MAX_LENGTH = 900
