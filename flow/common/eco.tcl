@@ -56,7 +56,9 @@ source $::env(FLOW_COMMON)/pre_global_route.tcl
 if {[info exists ::env(GLOBAL_ROUTE_CAPACITY_TCL)]} {
   source $::env(GLOBAL_ROUTE_CAPACITY_TCL)
 }
-global_route -start_incremental -allow_congestion -congestion_iterations 10
+# ECO_GRT_ITERATIONS bounds the congestion iterations (10 unless set).
+set grt_iterations [expr {[info exists ::env(ECO_GRT_ITERATIONS)] && $::env(ECO_GRT_ITERATIONS) ne "" ? $::env(ECO_GRT_ITERATIONS) : 10}]
+global_route -start_incremental -allow_congestion -congestion_iterations $grt_iterations
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -254,7 +256,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The flow's metal fill goes before detailed routing, since the router does
 # not see it and new wires would short to it, and comes back once the wires
