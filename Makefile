@@ -96,11 +96,7 @@ ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
 ECO_DATA_SLEW_ttd_channel := 0
 ECO_DATA_SLEW_iguazu_ttd := 0
-# The top's incremental global route takes the flow's usual number of
-# congestion iterations: with 10 its first ECO trial ended congested, and the
-# detailed route after antenna repair then stopped (DRT-0352).
-ECO_GRT_ITERATIONS_iguazu_ttd := 50
-ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1)) $(ECO_GRT_ITERATIONS_$(1))
+ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
   checksum=$$({ cat flow/common/eco.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
@@ -112,7 +108,6 @@ eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
       signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
       $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco$$round NUM_CORES=$(ROUTE_THREADS) \
         ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW_$(1)) \
-        ECO_GRT_ITERATIONS=$(ECO_GRT_ITERATIONS_$(1)) \
         ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
         ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
       grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco$$round.log && \

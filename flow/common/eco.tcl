@@ -56,9 +56,7 @@ source $::env(FLOW_COMMON)/pre_global_route.tcl
 if {[info exists ::env(GLOBAL_ROUTE_CAPACITY_TCL)]} {
   source $::env(GLOBAL_ROUTE_CAPACITY_TCL)
 }
-# ECO_GRT_ITERATIONS bounds the congestion iterations (10 unless set).
-set grt_iterations [expr {[info exists ::env(ECO_GRT_ITERATIONS)] && $::env(ECO_GRT_ITERATIONS) ne "" ? $::env(ECO_GRT_ITERATIONS) : 10}]
-global_route -start_incremental -allow_congestion -congestion_iterations $grt_iterations
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -256,7 +254,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
-global_route -end_incremental -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The flow's metal fill goes before detailed routing, since the router does
 # not see it and new wires would short to it, and comes back once the wires
@@ -272,8 +270,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze 
   -drc_report_iter_step 5]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
+# The incremental global route may end with some congestion (the top's did,
+# with 10 iterations and with 50), which its first detailed route resolves.
+# Antenna repair reroutes its diodes' nets incrementally on the same grid,
+# so it is allowed that congestion too: without it, the detailed route that
+# followed stopped with DRT-0352 (guides congested) in the top's trial.
 if {[check_antennas]} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
