@@ -90,8 +90,14 @@ abstract-ttd_channel: finish-ttd_channel
 # was stopped with 6,314 violations after three iterations; its incremental
 # global route then lacked the top's own layer capacity, which the ECO now
 # reads (GLOBAL_ROUTE_CAPACITY_TCL).
+# With that capacity its trial round on run R08's layout routed clean, but
+# sign-off then read setup at -4.89 ns against -1.55 ns before it: the new
+# buffers on the beam unit's gain and sum nets, whose loads lie 2.7 mm apart
+# along the band, drove up to 605 fF of routed wire. The top takes no ECO
+# round; its scan ports are buffered before global routing instead
+# (flow/iguazu_ttd/port_buffers.tcl).
 ECO_ROUNDS_ttd_channel := 1
-ECO_ROUNDS_iguazu_ttd := 1
+ECO_ROUNDS_iguazu_ttd := 0
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17
 ECO_DATA_SLEW_ttd_channel := 0
