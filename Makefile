@@ -26,14 +26,17 @@ place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flo
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/partition_clock.tcl
 route_inputs = flow/common/pre_global_route.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
+# Two makes can read one level's stamps at once (`make signoff` builds the top
+# beside the partition's sign-off), so each writes its own scratch copy.
 define stage_stamp
 $(BUILD)/$(1)/stamps/$(2).sha1: FORCE
 	@mkdir -p $$(@D)
-	@{ echo $$(call $(2)_inputs,$(1)); cat $$(call $(2)_inputs,$(1)); } | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else \
+	@new=$$@.new.$$$$$$$$; \
+	{ echo $$(call $(2)_inputs,$(1)); cat $$(call $(2)_inputs,$(1)); } | sha1sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else \
 	  echo "$(1): $(2) inputs changed, $(2) runs again"; \
 	  $$(call ORFS,$(1)) clean_$(2) > /dev/null; \
-	  mv $$@.new $$@; fi
+	  mv $$$$new $$@; fi
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts route,$(eval $(call stage_stamp,$(level),$(stage)))))
@@ -223,10 +226,18 @@ OWN_CHECKS := flat-timing flat-timing-broken \
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff-ttd_channel: finish-ttd_channel
 signoff-iguazu_ttd: finish-iguazu_ttd
+# The top's whole run needs more memory than 48 GiB: its sign-off process
+# held about 53 GB, resident and swapped, after its lvs step, and twice, on
+# 48 GiB with no swap, the kernel killed it there. A level's run starts only
+# where memory and swap together reach SIGNOFF_MEMORY_GB_LEVEL.
+SIGNOFF_MEMORY_GB_ttd_channel := 16
+SIGNOFF_MEMORY_GB_iguazu_ttd := 80
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \
+	  if (gb < $(SIGNOFF_MEMORY_GB_$*)) { printf "FAIL $*: memory and swap %.0f GB, under the %d GB its sign-off needs\n", gb, $(SIGNOFF_MEMORY_GB_$*); exit 1 } }' /proc/meminfo
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
-	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -E '^SIGNOFF (PASS|OPEN)$$'
+	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -E '^SIGNOFF (PASS|OPEN)( |$$)'
 
 # The partition's sign-off runs beside the top's build, which needs only the
 # partition's views; the top's sign-off waits for both.
