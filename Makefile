@@ -227,7 +227,7 @@ OWN_CHECKS := flat-timing flat-timing-broken \
 signoff-ttd_channel: finish-ttd_channel
 signoff-iguazu_ttd: finish-iguazu_ttd
 # The top's whole run needs more memory than 48 GiB: its sign-off process
-# held about 53 GB, resident and swapped, after its lvs step, and twice, on
+# held about 53 GB, resident and swapped, once its lvs step had begun, and twice, on
 # 48 GiB with no swap, the kernel killed it there. A level's run starts only
 # where memory and swap together reach SIGNOFF_MEMORY_GB_LEVEL.
 SIGNOFF_MEMORY_GB_ttd_channel := 16

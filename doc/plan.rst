@@ -347,8 +347,13 @@ Every SRAM, the queue macros included, is clocked about 0.8 ns ahead of the regi
 The macros' input setup is negative or below 0.5 ns, so they can afford it, and the read path gains the same 0.8 ns.
 Delay cells on the SRAM inputs cover the rest of the DIN hold.
 The project's skew script measures the offset at each corner.
-On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead falls short of the plan.
-The top's tree puts its registers 0.9 to 1.0 ns after the partitions' boundary registers; it is to be balanced to the partitions' measured latency (about 0.9 ns to the pin and 2.2 ns inside at the slow corner).
+On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead fell short of the plan.
+The partition's branch now aims 0.3 ns further ahead; with a clock buffer every 200 um its registers moved earlier too, and the lead read 0.82 ns in the partition and 0.99 ns at the queue macros (run R09).
+
+The tree builder balances the top's registers against the partitions' clock pins by a chain of delay buffers ahead of the register tree, sized from the partition view's insertion delay.
+In run R08 that put the top's registers 0.9 to 1.0 ns after the partitions' boundary registers, which flat timing showed as hold misses across the boundary.
+After the tree, the top now removes buffers from that chain until its registers meet the partitions' clock arrival (the latest clock pin plus the view's latest register), less the margin that run R08 measured between placement estimates and extraction (0.65 ns; ``flow/common/partition_clock.tcl``).
+In run R09 it removed 10 buffers; on the extracted layout the boundary registers then sat 0.01 to 0.16 ns ahead of the top's registers at their ports, and flat hold at the slow corner went from -0.589 to -0.036 ns.
 
 ``ring_clk`` has its own small tree at the west end of the band.
 
@@ -365,7 +370,7 @@ Resolution 2^-8 of a sample keeps the interpolation error of the model's test wi
 RTL freeze
 ----------
 
-The RTL is frozen at commit cc62a8d, the last commit that changed ``rtl/``; the first full pass (runs R07 to R09) is built from it.
+The RTL is frozen at commit cc62a8d, the last commit that changed ``rtl/``; the first full pass (runs R07 and R08) and the second (run R09) are built from it.
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit, and coverage is part of CI.
 
 The first full pass called for no change to the RTL.

@@ -121,3 +121,20 @@ Partial run of the last checks
    PASS  rtl          7 of 7 items passed, 1171 s
 
 ir, lvs, drc, faults and levels had no result yet; they are not judged in this run record, and the top's IR split, DRC and LVS stay open.
+
+Whole run again, on the same layout
+-----------------------------------
+
+The whole run was started again later (``signoff run signoff/iguazu_ttd.toml -j 6 --out build/signoff_whole/iguazu_ttd``) and again stopped without a verdict, 40 minutes in, after ``routing``.
+The kernel's log names the cause: its out-of-memory killer stopped the sign-off process (``python3``, 48 GB resident) on this 48 GiB machine, which had no swap.
+This is also the likeliest cause of the first stop above.
+With 56 GB of swap added, a third whole run (``-j 4``) held about 53 GB, resident and swapped, once its ``lvs`` step had begun, and had passed 22 checks, with electrical and slack open, when it was stopped at 1 h 52 min to give the machine to run R09's sign-off:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, placement, antenna, parasitics, corners, grid, bench,
+         exceptions, clocks, constrained, sdc, power, coverage, macros, routing, gatesim, rtl
+   OPEN  electrical, slack (as above)
+   no result: ir, lvs, drc, mutants, faults, levels, record
+
+``make signoff-LEVEL`` now refuses to start where memory and swap together are under the level's need (80 GB for the top).

@@ -26,4 +26,12 @@ R07    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.57     --      
 R07    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.44     -5.57      -0.056     --        --     after one ECO round and a new fill; electrical, slack, antenna open
 R08    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.12     -0.43      +0.05      28 / 0    --     first / second adjustments; 230 hold buffers
 R08    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -1.55     -49.49     -0.097     --        --     no ECO round; electrical, slack open; flat: -1.78 setup, -0.59 hold
+R09    ttd_channel  8, 811.2 x 1,731.24       clock tree      +0.25     0.00       +0.05      --        --     200 um buffers; 240 hold buffers
+R09    ttd_channel  8, 811.2 x 1,731.24       global route    +0.00     0.00       +0.05      0         --     42 hold buffers
+R09    ttd_channel  8, 811.2 x 1,731.24       detailed route  --        --         --         --        0      router's own count
+R09    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.55     -5.04      -0.070     --        --     after one ECO round; electrical, slack open; clocks (port skew) failed
+R09    iguazu_ttd   8, 3,345.6 x 2,090.34     clock tree      +0.00     0.00       +0.05      --        --     delay chain trimmed by 10 buffers; 191 hold buffers
+R09    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.06     -0.10      +0.05      0         --     port buffers before routing
+R09    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed route  --        --         --         --        0      router's own count
+R09    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -1.39     -30.12     -0.026     --        --     no ECO round; electrical, slack open; flat: -1.69 setup, -0.04 hold
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
