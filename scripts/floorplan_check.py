@@ -142,28 +142,40 @@ def check_channels(block, partitions, limit, report):
 
 
 def signal_wires_inside(block, area):
-    count = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        for shape in wire_shapes(net):
-            if overlap(shape[1], area):
-                count += 1
-    return count
+    return sum(1 for layer, shape in signal_wire_shapes(block) if overlap(shape, area))
+
+
+_signal_shapes = {}
+
+
+def signal_wire_shapes(block):
+    """(layer name, box) of every wire segment of the block's signal nets, read once a block."""
+    if block.getId() not in _signal_shapes:
+        shapes = []
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+                continue
+            shapes.extend(wire_shapes(net))
+        _signal_shapes[block.getId()] = shapes
+    return _signal_shapes[block.getId()]
 
 
 def wire_shapes(net):
-    """(layer name, box) of every wire and via segment of a net's routing."""
+    """(layer name, box) of every wire segment of a net's routing, vias left out.
+
+    The Python binding has no dbWireShapeItr, so the wire is read path by
+    path; with it, the check stopped on the first routed top (run R09)."""
     shapes = []
-    iterator = odb.dbWireShapeItr()
-    iterator.begin(net.getWire())
-    while True:
-        shape = odb.dbShape()
-        if not iterator.next(shape):
-            break
-        if shape.isVia():
-            continue
-        shapes.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            shape = segment.shape
+            if shape.isVia():
+                continue
+            shapes.append((segment.layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return shapes
 
 
