@@ -57,7 +57,13 @@ All the partition's remaining misses sit on the read-address registers beside ba
 Their data comes from the trajectory in the middle band over about 1,400 um of wire (slew 3.9 ns at slow), and their clock over 1,070 um of wire from a tree buffer at y = 1,096 um, which the ECO re-drives with a clock buffer beside them: they are clocked 0.67 ns after the mean.
 The ECO's own reading before its round (+0.06 ns, +0.05 ns) was better than sign-off's after it; its clock buffers for far loads may have added the hold misses, which this run did not isolate.
 
-The whole run was started again on the same layout with the pending list brought up to date (``signoff run signoff/ttd_channel.toml -j 4 --record --out build/signoff_rerun/ttd_channel``); its verdict is at the end of this record.
+The whole run was started again on the same layout with the pending list brought up to date (``signoff run signoff/ttd_channel.toml -j 4 --record --out build/signoff_rerun/ttd_channel``, beside the top's sign-off):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ttd_channel (not signed off): 26 passed; open: slack, clocks, electrical
+
+Its figures are the ones above and are in ``runs/signoff.csv``.
 
 Top
 ---
@@ -72,6 +78,52 @@ Top
    detailed route: 0 violations after 14 iterations; 3 antenna nets, 7 diodes, then none; 41 minutes 33 seconds
    flow's final report: setup -0.86 ns, 24 endpoints; 41 slew, 110 capacitance and 8 fanout violations
 
+
+Own checks
+----------
+
+The targets of ``make signoff``'s own-check steps, each run by its own make target beside the top's sign-off (the ``make signoff`` loop reaches them only after the top's run):
+
+.. code-block:: text
+
+   FAIL flat-timing (707 s)             PASS flat-timing-broken            PASS clock-report-ttd_channel
+   PASS clock-report-iguazu_ttd         PASS clock-report-broken           PASS scan-shift-ttd_channel, -iguazu_ttd
+   PASS scan-shift-broken-LEVEL         PASS four-state-LEVEL              PASS four-state-broken-LEVEL
+   PASS targets-ttd_channel             PASS targets-broken-ttd_channel
+   FAIL targets-broken-iguazu_ttd       (the check stopped on the routed top: no dbWireShapeItr in the
+                                         Python binding; fixed in e0b7e9d, then the twin failed as it must)
+
+``make flat-timing`` (both final netlists, each partition instance with the partition's extraction):
+
+.. code-block:: text
+
+   FLAT   func  slow  setup WNS   -1.692 ns  TNS   -116.719 ns  violations    316  crossing WNS   -0.138 ns
+   FLAT   func  slow  hold  WNS   -0.036 ns  TNS     -0.407 ns  violations     16  crossing WNS    0.073 ns
+   FLAT   func  fast  setup WNS    3.220 ns  TNS      0.000 ns  violations      0  crossing WNS    3.220 ns
+   FLAT   func  fast  hold  WNS   -0.118 ns  TNS     -1.990 ns  violations     24  crossing WNS    0.011 ns
+   FLAT   shift slow  setup WNS   17.383 ns  TNS      0.000 ns  violations      0
+   FLAT   shift fast  setup WNS   22.052 ns  TNS      0.000 ns  violations      0
+
+Against run R08 (-0.589 and -0.279 ns), flat hold improved by the top's trimmed delay chain.
+
+``make clock-report-LEVEL``, slow corner, ``func``:
+
+.. code-block:: text
+
+   partition registers           1666   1.662 / 1.959 / 2.653 ns   skew 0.991 ns
+   partition SRAM clock pins        8   1.138 ns                   offset -0.820 ns
+   partition boundary registers   279   1.997 ns
+   top registers                 2194   2.712 / 2.856 / 2.917 ns   skew 0.204 ns
+   queue SRAM clock pins            4   1.867 ns                   offset -0.990 ns
+   u_channel0 boundary registers  279   2.839 ns                   offset -0.017 ns (against the top's registers at its ports)
+   u_channel1 boundary registers  279   2.698 ns                   offset -0.158 ns
+   u_channel2 boundary registers  279   2.725 ns                   offset -0.128 ns
+   u_channel3 boundary registers  279   2.836 ns                   offset -0.010 ns
+
+The partition's register skew rose from 0.754 ns (run R07) to 0.991 ns: its latest registers are the read-address registers beside bank 0 (above).
+
+Scan shift: every chain of both final netlists passes (4 in the partition, 21 at the top), and both four-state runs pass; each twin fails.
+``make targets-ttd_channel``: utilization 50.4% of the free rows by the synthesized logic (52% within 5 points), PASS.
 
 Trials on run R08's layout
 --------------------------
