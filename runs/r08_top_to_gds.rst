@@ -137,4 +137,4 @@ With 56 GB of swap added, a third whole run (``-j 4``) held about 53 GB, residen
    OPEN  electrical, slack (as above)
    no result: ir, lvs, drc, mutants, faults, levels, record
 
-``make signoff-LEVEL`` now refuses to start where memory and swap together are under the level's need (80 GB for the top).
+``make signoff-LEVEL`` now refuses to start where memory and swap together are under the level's need (136 GB for the top since run R09).

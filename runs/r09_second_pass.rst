@@ -78,6 +78,24 @@ Top
    detailed route: 0 violations after 14 iterations; 3 antenna nets, 7 diodes, then none; 41 minutes 33 seconds
    flow's final report: setup -0.86 ns, 24 endpoints; 41 slew, 110 capacitance and 8 fanout violations
 
+``make signoff`` then ran ``signoff run signoff/iguazu_ttd.toml -j 8 --record``, a whole run, started at 00:33:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, parasitics, equiv, corners, crossings, antenna, coverage,
+         grid, exceptions, clocks, constrained, sdc, gatesim, macros, power, routing, rtl (6,352 s), mutants, ir (6,444 s)
+   OPEN  electrical   slew/slow: 102 pins over, worst u_band1/cfg_arm/D 3.303 ns; capacitance/slow: 173 pins over,
+                      worst u_band3/sample_data[14]/Q 445.6 fF (110 at typical, 32 at fast)
+   OPEN  slack        setup/func/slow: -1.387 ns, u_band0/sample_valid to u_beam/g_component[3].sum[19], 69 endpoints
+                      hold/func/slow: -0.026 ns, u_channel3/smp_out_valid to u_band3/sample_valid, 1 endpoint
+   ERROR lvs          11 of 12 items passed; inside/ttd_channel: nothing shows that this macro is clean: give its SPICE
+                      as netlist, or give its gds and sign that off first
+   ir                 VDD 0.08% (1.00 mV), VSS 0.08% (1.02 mV), ideal supplies at the TopMetal1 pins
+
+Every port is buffered (no port-buffer miss) and fast-corner hold passes.
+Its drc step started four KLayout decks side by side, each at about 36 GB of address space; memory and swap in use reached about 132 GB, and the 30 GB of swap added at 00:28 and 12 GB more at 02:42 kept the run alive (a first attempt at the last swap file filled the disk for a moment).
+At landing (2 h 15 min in) drc, faults, levels and record had no result yet; this run has no verdict, and the own checks that follow it in ``make signoff`` (``targets-iguazu_ttd`` among them, which reads the top's finished report) had not run from it.
+
 
 Own checks
 ----------
