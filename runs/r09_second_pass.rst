@@ -94,7 +94,7 @@ Top
 
 Every port is buffered (no port-buffer miss) and fast-corner hold passes.
 Its drc step started four KLayout decks side by side, each at about 36 GB of address space; memory and swap in use reached about 132 GB, and the 30 GB of swap added at 00:28 and 12 GB more at 02:42 kept the run alive (a first attempt at the last swap file filled the disk for a moment).
-At landing (2 h 15 min in) drc, faults, levels and record had no result yet; this run has no verdict, and the own checks that follow it in ``make signoff`` (``targets-iguazu_ttd`` among them, which reads the top's finished report) had not run from it.
+At landing (about 3 hours in) drc, faults, levels and record had no result yet: drc was still in its extra decks, with its main deck not started; this run has no verdict, and the own checks that follow it in ``make signoff`` (``targets-iguazu_ttd`` among them, which reads the top's finished report) had not run from it.
 
 
 Own checks

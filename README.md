@@ -13,7 +13,7 @@ The picture is the top's final GDS (run R09), made by `make picture`.
 Runs R01 to R04 come from the RTL and flow of commit 1b09948, R05 and R06 from commit 9a97f50, R07 and R08, the first full pass, and R09, the second pass from a clean build, from the RTL of commit cc62a8d (the freeze); each run is recorded in `runs/`, with the flow commit it ran.
 **Nothing is signed off.** Both levels have a GDS from `make` (run R09). Every miss found is listed in `signoff/pending` and below.
 The partition's whole `signoff run` (run R09) passed 25 checks, drc, lvs and ir among them, and ended `SIGNOFF FAIL`: its antenna check failed on a pending row with nothing under it (the miss of run R07 is gone; the row is removed) and its clocks check on a new port-skew miss (now listed); slack and electrical are open. Repeated on the same layout with the pending list brought up to date, it ended `SIGNOFF OPEN` (26 passed; slack, clocks and electrical open).
-The top's whole run (run R09) had not ended at landing, 2 h 15 min in: it had passed 24 checks, ir among them; its lvs stopped inside the partition, which nothing shows clean (the partition's run is not PASS and its `[[macro]]` gives no SPICE netlist; listed); slack and electrical are open; drc, faults, levels and record were still running.
+The top's whole run (run R09) had not ended at landing, about 3 hours in: it had passed 24 checks, ir among them; its lvs stopped inside the partition, which nothing shows clean (the partition's run is not PASS and its `[[macro]]` gives no SPICE netlist; listed); slack and electrical are open; drc, faults, levels and record were still running.
 
 | target | measured | run |
 |---|---|---|
