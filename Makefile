@@ -229,12 +229,12 @@ signoff-iguazu_ttd: finish-iguazu_ttd
 # The top's whole run needs more memory than 48 GiB: its sign-off process
 # held about 53 GB, resident and swapped, once its lvs step had begun, and
 # twice, on 48 GiB with no swap, the kernel killed it there (run R08). Its drc
-# then ran four KLayout decks side by side at about 36 GB of address space
-# each, and memory and swap in use together reached about 132 GB (run R09).
-# A level's run starts only where memory and swap together reach
-# SIGNOFF_MEMORY_GB_LEVEL.
+# then ran four of the kit's extra KLayout decks side by side at about 36 GB
+# of address space each, and memory and swap in use together reached about
+# 132 GB (run R09); the top now leaves those decks out. A level's run starts
+# only where memory and swap together reach SIGNOFF_MEMORY_GB_LEVEL.
 SIGNOFF_MEMORY_GB_ttd_channel := 16
-SIGNOFF_MEMORY_GB_iguazu_ttd := 136
+SIGNOFF_MEMORY_GB_iguazu_ttd := 96
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \

@@ -7,6 +7,13 @@ synth = "build/iguazu_ttd/results/ihp-sg13g2/iguazu_ttd/base/1_2_yosys.v"
 odb = "build/iguazu_ttd/results/ihp-sg13g2/iguazu_ttd/base/6_final.odb"
 gds = "build/iguazu_ttd/results/ihp-sg13g2/iguazu_ttd/base/6_final.gds"
 
+# The kit's extra rule decks are left out here, as signoff's release bar does
+# above 10,000 cells. In run R09 four of them ran side by side at about 36 GB
+# each, took memory and swap in use to 132 GB, and had not ended after three
+# hours. The partition's runs keep them.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
