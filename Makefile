@@ -17,14 +17,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # since its last run loses its results first, so that it and every later stage
 # run again, while a fresh checkout builds everything from its own files.
 synth_inputs = flow/common/setup.mk flow/$(1)/config.mk constraints/$(1).sdc $(RTL)
-floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tracks.tcl \
+floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tracks.tcl flow/common/layer_rc.tcl \
   flow/common/routing_layers.tcl flow/common/rows.tcl flow/common/pin_rows.tcl \
   flow/common/post_floorplan.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl \
   $(sort $(wildcard flow/$(1)/*.tcl))
 place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
   flow/common/check_legal.tcl
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/partition_clock.tcl
-route_inputs = flow/common/pre_global_route.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
+route_inputs = flow/common/pre_global_route.tcl flow/common/port_buffers.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 # Two makes can read one level's stamps at once (`make signoff` builds the top
 # beside the partition's sign-off), so each writes its own scratch copy.
@@ -98,8 +98,12 @@ abstract-ttd_channel: finish-ttd_channel
 # buffers on the beam unit's gain and sum nets, whose loads lie 2.7 mm apart
 # along the band, drove up to 605 fF of routed wire. The top takes no ECO
 # round; its scan ports are buffered before global routing instead
-# (flow/iguazu_ttd/port_buffers.tcl).
-ECO_ROUNDS_ttd_channel := 1
+# (flow/common/port_buffers.tcl).
+# With the fitted wire RC the partition takes none either. In the trial on
+# run R10's netlist its round put clock buffers beside the south band's input
+# registers: port-register skew rose from 0.36 to 0.56 ns, and fast-corner
+# hold from ch_in_data fell from a pass to -0.036 ns.
+ECO_ROUNDS_ttd_channel := 0
 ECO_ROUNDS_iguazu_ttd := 0
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0.17

@@ -1,7 +1,7 @@
 source $::env(FLOW_COMMON)/pre_global_route.tcl
 
 source $::env(GLOBAL_ROUTE_CAPACITY_TCL)
-source $::env(FLOW_DIR)/port_buffers.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 
 # PARTITION ANTENNAS
 # The partition's abstract carries no antenna values, so the router can leave
