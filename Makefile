@@ -58,8 +58,19 @@ floorplan-ttd_channel place-ttd_channel cts-ttd_channel: %-ttd_channel: $(call s
 route-ttd_channel: cts-ttd_channel
 	$(call ORFS,ttd_channel) route NUM_CORES=$(ROUTE_THREADS)
 
+# The flow's GDS rule depends on a phony target, so every call of its finish
+# streams the GDS again, and a new GDS differs from the one that a level's
+# sign-off read (its header holds the time). The top's lvs then found no
+# run that had checked the partition's GDS (runs R09 and R10). Finish runs
+# only for a routed database newer than the GDS.
+finish = @if [ -f $(call RESULTS,$(1))/6_final.gds ] && [ $(call RESULTS,$(1))/6_final.gds -nt $(call RESULTS,$(1))/5_route.odb ]; then \
+    echo "$(1): the GDS is newer than the routed database"; \
+  else \
+    $(call ORFS,$(1)) finish NUM_CORES=$(ROUTE_THREADS); \
+  fi
+
 finish-ttd_channel: route-ttd_channel
-	$(call ORFS,ttd_channel) finish NUM_CORES=$(ROUTE_THREADS)
+	$(call finish,ttd_channel)
 	$(call eco,ttd_channel)
 
 # The top reads the partition through an abstract of its final database.
@@ -148,7 +159,7 @@ route-iguazu_ttd: cts-iguazu_ttd
 	$(call ORFS,iguazu_ttd) route NUM_CORES=$(ROUTE_THREADS)
 
 finish-iguazu_ttd: route-iguazu_ttd
-	$(call ORFS,iguazu_ttd) finish NUM_CORES=$(ROUTE_THREADS)
+	$(call finish,iguazu_ttd)
 	$(call eco,iguazu_ttd)
 
 # HAND-OFF VIEWS
