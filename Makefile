@@ -17,7 +17,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # since its last run loses its results first, so that it and every later stage
 # run again, while a fresh checkout builds everything from its own files.
 synth_inputs = flow/common/setup.mk flow/$(1)/config.mk constraints/$(1).sdc $(RTL)
-floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tracks.tcl flow/common/layer_rc.tcl \
+floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tracks.tcl \
   flow/common/routing_layers.tcl flow/common/rows.tcl flow/common/pin_rows.tcl \
   flow/common/post_floorplan.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl \
   $(sort $(wildcard flow/$(1)/*.tcl))

@@ -41,15 +41,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # FLOORPLAN
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
-# Wire RC fitted to sign-off's extraction of both levels' routed databases
-# (run R10, scripts/fit_layer_rc.py). The platform's values give Metal5 under
-# half its extracted capacitance and a via a tenth of its resistance.
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
-# The fit still leaves single nets some percent off, and with it the SRAM
-# inputs extracted up to 16% over their slew limit and two nets 5% over
-# 300 fF, so electrical repair keeps a margin.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Wire RC fitted to sign-off's extraction of run R10's routed databases
+# (scripts/fit_layer_rc.py). The platform's values give Metal5 under half its
+# extracted capacitance and a via a tenth of its resistance. The partition
+# reads its own fit: with the fit over both levels its global route
+# overflowed the strips (71). The top's own nets lie mostly on Metal3 and
+# Metal5, so its fit takes the partition's nets as well.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/routing_layers.tcl
 export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
 export PLATFORM_TCL = $(FLOW_COMMON)/session.tcl
