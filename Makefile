@@ -77,6 +77,9 @@ finish-ttd_channel: route-ttd_channel
 # Each timing view is written in a session of its own, since a session with
 # several corners gives the fast view the slow clock-to-output. Each view's
 # library is named after its corner, so that the top can load them side by side.
+# The views are timed with the final SPEF. The fitted wire RC names the slow
+# and fast corners, which a session of one corner lacks, so these sessions
+# read the platform's table instead.
 # The cover obstructions of the layers that hold no shape outside the
 # partition's outline are clipped to it (scripts/clip_abstract.py).
 PARTITION_VIEWS := $(call RESULTS,ttd_channel)
@@ -84,7 +87,7 @@ ABSTRACT_CLIPPED_LAYERS := Metal2 Metal3 Metal5
 abstract-ttd_channel: finish-ttd_channel
 	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/6_final.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
 	  for corner in slow fast typ; do \
-	    $(call ORFS,ttd_channel) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    $(call ORFS,ttd_channel) do-generate_abstract CORNERS=$$corner LAYER_PARASITICS_FILE= || exit 1; \
 	    sed -i "1s/^library (ttd_channel)/library (ttd_channel_$$corner)/" $(PARTITION_VIEWS)/ttd_channel_$$corner.lib; \
 	  done; \
 	  python3 scripts/clip_abstract.py $(PARTITION_VIEWS)/ttd_channel.lef $(ABSTRACT_CLIPPED_LAYERS) || exit 1; \
