@@ -63,13 +63,25 @@ route-ttd_channel: cts-ttd_channel
 # sign-off read (its header holds the time). The top's lvs then found no
 # run that had checked the partition's GDS (runs R09 and R10). Finish runs
 # only for a routed database newer than the GDS.
+# The platform's fill covers TopMetal2, on which the chip's grid lands, and
+# TopMetal1, which holds the top's straps over the partitions (runs R09 to
+# R11 drew fill on both). Each level's fill takes only the layers it may draw.
+FILL_LAYERS_ttd_channel := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_LAYERS_iguazu_ttd := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+fill_config = $(BUILD)/$(1)/fill.json
+$(foreach level,$(LEVELS),$(call fill_config,$(level))): $(BUILD)/%/fill.json: Makefile
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; fill = json.load(open(sys.argv[1])); \
+	  fill['layers'] = {name: layer for name, layer in fill['layers'].items() if name in sys.argv[3:]}; \
+	  json.dump(fill, open(sys.argv[2], 'w'), indent=2)" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@ $(FILL_LAYERS_$*)
+
 finish = @if [ -f $(call RESULTS,$(1))/6_final.gds ] && [ $(call RESULTS,$(1))/6_final.gds -nt $(call RESULTS,$(1))/5_route.odb ]; then \
     echo "$(1): the GDS is newer than the routed database"; \
   else \
-    $(call ORFS,$(1)) finish NUM_CORES=$(ROUTE_THREADS); \
+    $(call ORFS,$(1)) finish NUM_CORES=$(ROUTE_THREADS) FILL_CONFIG=$(call fill_config,$(1)); \
   fi
 
-finish-ttd_channel: route-ttd_channel
+finish-ttd_channel: route-ttd_channel $(call fill_config,ttd_channel)
 	$(call finish,ttd_channel)
 	$(call eco,ttd_channel)
 
@@ -161,7 +173,7 @@ floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd: %-iguazu_ttd: abstract-ttd
 route-iguazu_ttd: cts-iguazu_ttd
 	$(call ORFS,iguazu_ttd) route NUM_CORES=$(ROUTE_THREADS)
 
-finish-iguazu_ttd: route-iguazu_ttd
+finish-iguazu_ttd: route-iguazu_ttd $(call fill_config,iguazu_ttd)
 	$(call finish,iguazu_ttd)
 	$(call eco,iguazu_ttd)
 
