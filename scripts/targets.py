@@ -1,4 +1,5 @@
 import argparse
+import collections
 import hashlib
 import json
 import os
@@ -29,6 +30,16 @@ def read_block(path):
     if chip is None or chip.getBlock() is None:
         raise RuntimeError(f"{path} holds no block")
     return database, chip.getBlock()
+
+
+# FILL LAYERS
+# Fill counts as drawing: the chip's grid lands on TopMetal2, and the top's
+# straps cross the partitions on TopMetal1.
+def check_fill_layers(block, top_layer, report):
+    order = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    counts = collections.Counter(fill.getTechLayer().getName() for fill in block.getFills())
+    high = {layer: count for layer, count in counts.items() if order.index(layer) > order.index(top_layer)}
+    report.check("fill layers", not high, f"fill shapes above {top_layer}: {high or 'none'}")
 
 
 # UTILIZATION
@@ -198,6 +209,7 @@ def main():
     targets = TARGETS[args.level]
 
     check_utilization(block, synthesized_names, targets["utilization_pct"], report)
+    check_fill_layers(block, targets["top_layer"], report)
     if args.level == "iguazu_ttd":
         partitions = partitions_by_index([inst for inst in block.getInsts() if inst.getMaster().isBlock()])
         report.check("partitions", sorted(partitions) == [0, 1, 2, 3], f"found {sorted(partitions)}")
