@@ -2,14 +2,20 @@
 # Sign-off runs the kit's deck on the top's whole GDS in flat mode, and on this
 # machine its runs could not finish within memory and swap (runs R09 and R10).
 # The kit's own runner in deep mode, with the extra rules left out as at the
-# top's sign-off and the density rules left out as there (no fill is drawn),
-# stands in for that check. Any marker fails it.
+# top's sign-off and the density rules left out as there, stands in for that
+# check. Any marker fails it.
 DRC_DEEP := $(BUILD)/drc_deep
 DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_DEEP_PARTS ?= 4
+# Tables as the runner names them, a deck's name after its section number.
+# The filler tables go with the density rules: in deep mode two of them held
+# 29 and 57 GB on run R10's top within ten minutes. Fill shapes are therefore
+# not judged here.
+DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DRC_DEEP_TABLES := $(filter-out %filler,$(foreach deck,$(basename $(notdir $(wildcard $(DRC_DECKS)/*/*.drc))),$(word 3,$(subst _, ,$(deck)))))
 drc_deep = rm -rf $(2) && mkdir -p $(2) && \
   $(PYTHON_EXE) $(DRC_RUNNER) --path=$(1) --topcell=iguazu_ttd --run_mode=deep --mp=$(DRC_DEEP_PARTS) \
-    --disable_extra_rules --no_density --run_dir=$(2) $(3) > $(2).log 2>&1; \
+    --disable_extra_rules --no_density --run_dir=$(2) $(or $(3),$(addprefix --table=,$(DRC_DEEP_TABLES))) > $(2).log 2>&1; \
   python3 $(ROOT)/scripts/drc_markers.py $(2) $(2).log
 
 .PHONY: drc-deep-iguazu_ttd drc-deep-broken-iguazu_ttd
