@@ -34,4 +34,10 @@ R09    iguazu_ttd   8, 3,345.6 x 2,090.34     clock tree      +0.00     0.00    
 R09    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.06     -0.10      +0.05      0         --     port buffers before routing
 R09    iguazu_ttd   8, 3,345.6 x 2,090.34     detailed route  --        --         --         --        0      router's own count
 R09    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -1.39     -30.12     -0.026     --        --     no ECO round; electrical, slack open; flat: -1.69 setup, -0.04 hold
+R10    ttd_channel  8, 811.2 x 1,731.24       sign-off        -0.55     -5.04      -0.070     --        --     R09 repeated on a new machine; whole run OPEN
+R10    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -1.39     -30.12     -0.026     --        --     R09 repeated; whole run FAIL: drc stopped for memory, faults out of disk
+R10    ttd_channel  8, 811.2 x 1,731.24       sign-off        +0.24     0.00       +0.009     0         --     trial: fitted wire RC, no ECO round (timing checks only)
+R10    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -0.27     -0.78      +0.039     0         --     trial: fitted wire RC on R10's partition views (timing checks only)
+R11    ttd_channel  8, 811.2 x 1,731.24       global route    -0.02     -0.03      --         0         --     fitted wire RC; 3 port buffers before routing
+R11    ttd_channel  8, 811.2 x 1,731.24       sign-off        +0.40     0.00       +0.023     --        --     no ECO round; electrical, clocks (clock slew), antenna open
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
