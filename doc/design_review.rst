@@ -59,7 +59,7 @@ A later review of the plan added rows P1 to P4.
      - DIN hold is 1.034 ns at the slow corner (0.396 ns fast); with 0.26 ns clock-to-output and the SRAM clock 0.4 ns early, all 128 DIN pins of a partition missed hold by 0.43 ns, and the queue macros had no early branch.
      - moderate
      - Every SRAM, the queue macros included, on an early clock branch about 0.8 ns ahead at the slow corner; delay cells for the rest.
-     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09 (``make clock-report-LEVEL``, slow corner); no SRAM input misses hold at sign-off in run R09.
+     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09, 0.74 ns and 0.92 ns in run R11 (``make clock-report-LEVEL``, slow corner); no SRAM input misses hold at sign-off in run R09.
    * - P1
      - With Dint = 10 and frac = 0.25 the window p − 1 to p + 2 centred on p to p + 1 gives x(p + 0.25), a delay of 9.75, and the delay jumps by two samples as D crosses 11; a model written from the same text agrees, so the tests pass.
      - serious
