@@ -251,7 +251,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := flat-timing flat-timing-broken \
   $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
   $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
-  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level))
+  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level)) \
+  drc-deep-iguazu_ttd drc-deep-broken-iguazu_ttd
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff-ttd_channel: finish-ttd_channel
