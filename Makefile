@@ -251,8 +251,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := flat-timing flat-timing-broken \
   $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
   $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
-  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level)) \
-  drc-deep-iguazu_ttd drc-deep-broken-iguazu_ttd
+  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level))
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff-ttd_channel: finish-ttd_channel
@@ -262,8 +261,11 @@ signoff-iguazu_ttd: finish-iguazu_ttd
 # twice, on 48 GiB with no swap, the kernel killed it there (run R08). Its drc
 # then ran four of the kit's extra KLayout decks side by side at about 36 GB
 # of address space each, and memory and swap in use together reached about
-# 132 GB (run R09); the top now leaves those decks out. A level's run starts
-# only where memory and swap together reach SIGNOFF_MEMORY_GB_LEVEL.
+# 132 GB (run R09); the top now leaves those decks out. Its drc reads the
+# partition as a black box only where the partition's own run has judged the
+# same GDS; otherwise it flattens the partitions, which outgrew memory and
+# swap in run R10. A level's run starts only where memory and swap together
+# reach SIGNOFF_MEMORY_GB_LEVEL.
 SIGNOFF_MEMORY_GB_ttd_channel := 16
 SIGNOFF_MEMORY_GB_iguazu_ttd := 96
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:

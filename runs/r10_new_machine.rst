@@ -36,7 +36,20 @@ Partition: ``signoff run signoff/ttd_channel.toml -j 8 --record``, a whole run, 
    slew/slow          38 pins over 2.507 ns; capacitance/slow 1 pin, 308.2 fF
    ir                 VDD 0.072%, VSS 0.061%; drc, lvs, antenna, routing pass
 
-Top: ``signoff run signoff/iguazu_ttd.toml -j 8 --record``, a whole run; the top's section below gives its verdict.
+Top: ``signoff run signoff/iguazu_ttd.toml -j 8 --record``, a whole run, 94 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iguazu_ttd (not signed off): 25 passed; failed: drc, faults; open: lvs, slack, electrical, levels
+
+   ERROR drc      klayout exited with -9: its front and back runs were still reading the flattened layout after
+                  53 minutes, at 39 and 49 GB, with memory and swap in use within 13 GB of the machine's total;
+                  they were stopped by hand before the kernel would kill them
+   ERROR faults   the project could not be copied: no space left on device (the swap files held the disk)
+   OPEN  lvs      inside/ttd_channel: nothing shows that this macro is clean (next section)
+   slack, electrical, clocks, ir: as run R09
+
+The drc flattened the partitions because, as the next section shows, no run had judged the partition's GDS as it then was; in run R11, with the partition trusted, it finished in under a minute.
 
 The top's lvs and the partition's GDS
 -------------------------------------

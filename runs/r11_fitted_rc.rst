@@ -8,7 +8,7 @@ Both levels were built by ``make signoff`` in a fresh checkout at commit 2b44f4c
 - the partition's one-corner abstract sessions read the platform's table, since the fitted file names both corners and the views are timed with the final SPEF.
 
 A first start at commit 7ef7818, which also had 20% slew and capacitance margins and the fit over both levels in the partition, overflowed the partition's global route (188), and a second stopped in the abstract (STA-0107, no scene ``fast`` in a one-corner session); both were stopped and are not part of this run.
-After the top's GDS was written, ``signoff/pending`` was brought to main's version (commit LATER) ahead of the top's sign-off; no stage input changed.
+Before the top's sign-off began, ``signoff/pending`` was brought to main's version (commit de58992, the partition's rows of its first run and the top's rows); no stage input changed.
 Threads: four up to the clock tree, eight for routing and finish.
 
 Partition
@@ -114,15 +114,30 @@ The fill check is new in this run: it was added when the fill was found in the l
 The top's check also fails on utilization (30.5% of the band against 50%) and passes on the partitions, channels (20.16 um, empty), aspect ratio (1.601:1) and the IR split (VDD 0.072% + 0.078% = 0.150%, VSS 0.089% + 0.100% = 0.189%, at most 3%).
 This is the first run of the IR split on a finished top report.
 
-``make drc-deep-iguazu_ttd`` (the stand-in for the top's drc), beside the top's repeated run: 31 of its 32 tables ran; its nwell table held 19 GB after 33 minutes and was stopped, so that the top's run could keep its memory.
+The top's whole run repeated on the same layout once the partition's report stood (``signoff run signoff/iguazu_ttd.toml -j 8 --record --out build/signoff_rerun/iguazu_ttd``), 68 minutes:
 
 .. code-block:: text
 
-   FAIL drc-deep: 2 markers in 31 reports (M2.b 2)
-     M2.b in iguazu_ttd: (473.32, 1754.065) to (473.38, 1754.24), at u_channel0's north edge
-     M2.b in iguazu_ttd: (3209.97, 1754.065) to (3210.345, 1754.195), at u_channel3's north edge
-   note: 21 markers inside the kit's cells, not counted: M2.b 21 (RM_IHPSG13_2P_MATRIX_128x64, RM_IHPSG13_2P_COLUMN_128)
+   SIGNOFF OPEN iguazu_ttd (not signed off): 27 passed; open: drc, slack, electrical, levels
 
-Both markers lie 0.15 to 0.32 um above a partition's north edge (y = 1,753.92 um), where a top wire meets the partition's pin; sign-off's routing check, which reads the partition's LEF, passes there. Their cause was not traced in this run.
-``make drc-deep-broken-iguazu_ttd`` failed on a copy of run R10's GDS with two Metal1 shapes 0.1 um apart, with exactly that one marker (M1.b), as it must.
-On run R10's GDS the same stand-in found the marker at u_channel0 and not the one at u_channel3; its nwell and angle tables were stopped there.
+   PASS  lvs          11 of 11; ttd_channel a black box, passed in build/signoff/ttd_channel/report.json
+   OPEN  drc          rule/M2.b: 2 markers, at (473.35, 1754.15) and (3210.24, 1754.13) in iguazu_ttd
+   OPEN  levels       ttd_channel: build/signoff/ttd_channel/report.json says OPEN
+   PASS  faults       7 of 7
+   slack, electrical  as in the first run
+
+With the partition trusted, drc read it as a black box and took under a minute; in run R10 it had flattened the partitions, which outgrew memory and swap.
+The pending row for drc, which had put that down to sign-off itself (a ``tool:`` row), now lists the two markers.
+Both lie 0.15 to 0.32 um above a partition's north edge (y = 1,753.92 um), where a top wire meets the partition's pin; sign-off's routing check, which reads the partition's LEF, passes there.
+Their cause was not traced in this run.
+
+Beside the repeated run, the kit's DRC runner in deep mode was tried on the top's GDS as a stand-in while drc looked unable to finish: it found the same two M2.b markers (and 21 inside the kit's SRAM cells).
+Once sign-off's drc had finished, the stand-in was removed again, since it repeats a sign-off check.
+
+After the run
+-------------
+
+Found on this run's layouts and fixed in the flow since, not yet built: the flow's fill covers every metal, so it drew fill on TopMetal1 and TopMetal2 in the partition and on TopMetal2 at the top.
+Each level's fill now takes only its own layers (commit 1904256), and the target check fails on fill above a level's top layer (commit b4cca97).
+
+Open: the top's setup (-0.33 ns) and electrical misses, the partition's antenna, electrical and clock-slew misses, flat hold at the fast corner (-0.013 ns), the two M2.b markers, and the fill above.

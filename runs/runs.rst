@@ -40,4 +40,6 @@ R10    ttd_channel  8, 811.2 x 1,731.24       sign-off        +0.24     0.00    
 R10    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -0.27     -0.78      +0.039     0         --     trial: fitted wire RC on R10's partition views (timing checks only)
 R11    ttd_channel  8, 811.2 x 1,731.24       global route    -0.02     -0.03      --         0         --     fitted wire RC; 3 port buffers before routing
 R11    ttd_channel  8, 811.2 x 1,731.24       sign-off        +0.40     0.00       +0.023     --        --     no ECO round; electrical, clocks (clock slew), antenna open
+R11    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.29     -0.48      --         0         --     fitted wire RC; 6 port buffers before routing
+R11    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -0.33     -1.17      +0.053     --        2      repeated whole run OPEN; drc: 2 M2.b at partition pins; flat: -0.54 setup, -0.013 hold
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
