@@ -377,34 +377,68 @@ The first full pass called for no change to the RTL.
 The worst path after placement runs from ``u_interpolator/fraction_h2`` to all four Farrow units (-0.90 ns before the tree's repair, run R05); the repair after the clock tree met it (+0.28 ns), and the routed partition's figures are in run R07.
 One copy of that register per Farrow unit is the remedy if a later run misses there.
 
+After the freeze the beam unit took its own copy of the applied gain, loaded by the same start pulse as the time base's register, which stays for the register file's read-back.
+Run R11's top missed setup by 0.328 ns from ``u_time_base/applied_gain`` at the band's west end into the beam unit's partial products (sign-off ``slack``, ``runs/r11_fitted_rc.rst``).
+The beam output is unchanged cycle for cycle and the latency stays 18 clocks (testbench, commit of the change).
+
 Floorplan
 ---------
 
-The die is 3,345.6 x 2,090.34 um (1.60:1), sized from the first synthesis (run R01) and the first placement (run R02).
+The die is 3,249.6 x 2,010.96 um (1.62:1, 6.53 mm2), sized from the measured logic of the first synthesis (run R01) at 52% of the partitions' free area and 50% of the top's.
 
-- The four partitions (811.2 x 1,731.24 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
+- The four partitions (787.2 x 1,753.92 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
   Each takes its channel straight from the south pins below it and sends its samples straight north.
-- A band of 302.4 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
-  The ring slave, the reset synchronizers and the time base sit at the west end by their pins.
-  The two queue macros stand side by side along the band's north edge with their pins facing down, over a strip of about 140 um for logic and the east-west buses.
-  Each partition's band registers (``u_bandK``) sit in the lower 70 um of the band above it, so that no top signal runs in the channels between partitions.
-  The beam unit sits in the centre under the ``beam_out`` pins.
-  The through bus crosses from west to east with its two stages at one third and two thirds of the width.
+- A band of 200.34 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
+  Each partition's band registers (``u_bandK``) sit in the lowest 35 um of the band above it, so that no top signal runs in the channels between partitions.
+- The two queue macros stand side by side along the band's north edge with their pins facing down, 60 um from the west end of the band, over the first two partitions.
+  The ring slave, the register file and the time base, which push into the queue and whose ports are on the west edge, sit under and beside them, and the queue's read data leave along the band to every partition's band registers.
+- The beam unit has a region of 1,250 um of the band's full height, ending 150 um short of the east end, and the ``beam_out`` pins stand above its middle.
+  Its adder and multipliers therefore stay together, with the applied gain copied into a register of its own beside the multipliers.
+- The through bus's first stage sits by the west pins, in the 60 um margin and under the west queue macro, and its second stage in the last 150 um of the band by the east pins.
+  The bus therefore crosses the band once, between the two stages, in one clock.
 - Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
-  From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 747.4 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
-  Strips of about 63 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands (about 250 wires).
+  From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 770.06 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
+  Strips of 50.4 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands.
   The strips beside the banks are placement blockages, so that they serve only these buses.
   The first global route (run R05) had a 131 um middle band and open strips: the placer spread about 7,600 Farrow cells into the strips and the lower bands, and 24,313 global-route overflows followed, almost all over the banks.
-  With the bands as above, every Farrow unit lies in the north band.
 
 Sizes are derived as follows.
 
-- Partition area: the placed logic at ``FRAC_BITS`` = 8 is about 389,000 um2 of standard cells after scan replacement; at 52% of the free area it needs about 750,000 um2 beside the four macros and their halos (about 630,000 um2), so about 1,400,000 um2 in all.
-  Keeping the die near 1.6:1 with the band and strips gives 811.2 x 1,731.24 um (1,690 sites by 458 rows); the placed partition then uses 50.3% of its free area by its synthesized logic (run R02).
-- Partition width: the macro width of 685.49 um plus two side strips of about 63 um.
-- Die: four partitions and five 20.16 um gaps give 3,345.6 um; 22.68 + 1,731.24 + 15.12 + 302.4 + 18.9 um give 2,090.34 um.
-- The first outline of the plan (755 x 1,640 um partitions, 35 um strips) held only 71% utilization of the measured logic, and was replaced.
-- The band keeps the 302.4 um that review finding R5 asked for. The top's own logic measured after synthesis needs less: it takes 30.6% of the band's free area against the 50% target (run R03).
+- Partition area: the synthesized logic at ``FRAC_BITS`` = 8 is 389,269 um2 after scan replacement (run R11). At 52% it needs 748,600 um2 of free area (rows) beside the four macros and their halos, which remove 629,700 um2 of rows, so 1,378,300 um2 of core in all.
+  The rows beside the banks count as free area although the strips' blockages keep cells out of them.
+- Partition width: the macro width of 685.49 um plus two strips sized by their tracks (below), 787.2 um in all (1,640 sites).
+  The height follows from the area: 464 rows of 3.78 um, 1,753.92 um, which gives 51.9% (run R12's placement) and 1,380,690 um2 of die.
+- Top band: the top's synthesized logic is 285,068 um2 (run R12). At 50% it needs 570,100 um2 of rows.
+  The south strip, the gap, the band and the north strip span the die's width, and the queue macros with their halos remove about 264,000 um2 of rows, so the band is 53 rows (200.34 um), which gives 49.8% (run R12's floorplan).
+- Die: four partitions and five 20.16 um gaps give 3,249.6 um; 22.68 + 1,753.92 + 15.12 + 200.34 + 18.9 um give 2,010.96 um.
+- The outline of runs R03 to R11 (811.2 x 1,731.24 um partitions, 63 um strips, a 302.4 um band with the queue macros in its centre) held 50.4% in the partition and 30.5% in the band (run R11), and was replaced.
+
+Vertical buses in the partition's strips (global-routing tracks per strip of 50.4 um, 0.48 um pitch):
+
+==========================================  =========  ===========================================
+quantity                                    tracks     note
+==========================================  =========  ===========================================
+Metal2, 80% of 105                          84         the strips hold no pins, so less is held back
+Metal4, 85% of 105, less the supply straps  79         two 2 um straps every 40.32 um
+both layers, both strips                    326
+nets across banks 2 and 3                   264        run R12's clock tree (239 in run R11)
+nets across banks 0 and 1                   144        run R11
+==========================================  =========  ===========================================
+
+With half of Metal2 held back, as in the bands, the two strips give 262 tracks, and the first global route of run R12 overflowed 2,061 times beside banks 2 and 3.
+The share applies to the whole layer, so the bands' Metal2 gets it too: a regional setting can only take tracks away, and one that held the bands to half made the router read a Metal2 capacity 74 times the layer's (run R12).
+Detailed routing decides whether the bands' pins are still reached.
+
+East-west buses in the top's band (horizontal tracks at 0.42 um pitch, less the global-routing share held back and the Metal5 straps):
+
+===========================================  =========  ===========================================
+cross-section                                tracks     nets that must pass
+===========================================  =========  ===========================================
+band, gap and north strip, no macro (234 um)  about 910  through bus 144, samples to the beam unit up to 3 x 73, segment data 128
+under and over the queue macros               about 630  through bus 144, segment data 128, samples of channels 0 and 1
+===========================================  =========  ===========================================
+
+Metal3 is blocked over the queue macros, so there only Metal5 passes over them and Metal3 runs in the 24 um strip beneath.
 
 Power and layers
 ----------------

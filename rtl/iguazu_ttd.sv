@@ -192,7 +192,8 @@ module iguazu_ttd (
     .reset_n        (core_reset_n),
     .sample_data    (sample_data),
     .sample_valid   (sample_valid),
-    .gain           (applied_gain),
+    .gain           (gain),
+    .apply          (start),
     .beam_out_data  (beam_out_data),
     .beam_out_valid (beam_out_valid)
   );

@@ -4,7 +4,8 @@ module ttd_beam (
   input  logic             reset_n,
   input  logic [3:0][71:0] sample_data,    // band registers, four components of 18 bits each
   input  logic [3:0]       sample_valid,
-  input  logic [15:0]      gain,           // applied gain, LSB 2^-14
+  input  logic [15:0]      gain,           // buffered GAIN, LSB 2^-14
+  input  logic             apply,          // time base's start pulse
   output logic [63:0]      beam_out_data,
   output logic             beam_out_valid
 );
@@ -13,6 +14,17 @@ module ttd_beam (
   logic valid_partial;
   logic valid_product;
   logic valid_round;
+  logic [15:0] applied_gain;
+
+  // APPLIED GAIN
+  // A copy of the time base's applied gain, loaded by the same pulse, so that
+  // the gain's fan-out into the multipliers starts beside them.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      applied_gain <= '0;
+    else if (apply)
+      applied_gain <= gain;
+  end
 
   // VALID PIPELINE
   always_ff @(posedge clk or negedge reset_n) begin
@@ -64,8 +76,8 @@ module ttd_beam (
         beam_word    <= '0;
       end else begin
         sum          <= (20'(term[0]) + 20'(term[1])) + (20'(term[2]) + 20'(term[3]));
-        partial_low  <= sum * signed'({1'b0, gain[7:0]});
-        partial_high <= sum * signed'({1'b0, gain[15:8]});
+        partial_low  <= sum * signed'({1'b0, applied_gain[7:0]});
+        partial_high <= sum * signed'({1'b0, applied_gain[15:8]});
         product      <= 36'(partial_low) + (36'(partial_high) <<< 8);
         rounded      <= 22'(signed'(product[35:15])) + 22'(round_up);
         beam_word    <= saturated;
