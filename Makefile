@@ -125,14 +125,21 @@ abstract-ttd_channel: finish-ttd_channel
 # along the band, drove up to 605 fF of routed wire. The top takes no ECO
 # round; its scan ports are buffered before global routing instead
 # (flow/common/port_buffers.tcl).
-# With the fitted wire RC the partition takes none either. In the trial on
-# run R10's netlist its round put clock buffers beside the south band's input
-# registers: port-register skew rose from 0.36 to 0.56 ns, and fast-corner
-# hold from ch_in_data fell from a pass to -0.036 ns.
-ECO_ROUNDS_ttd_channel := 0
-ECO_ROUNDS_iguazu_ttd := 0
+# With the fitted wire RC the partition took none either (runs R10 and R11).
+# In the trial on run R10's netlist its round put clock buffers beside the
+# south band's input registers: port-register skew rose from 0.36 to 0.56 ns,
+# and fast-corner hold from ch_in_data fell from a pass to -0.036 ns.
+# From run R12 both levels take one round with the clock and long-wire
+# buffers off. It repairs what the flow's estimates hid: run R11 left six
+# SRAM inputs at up to 0.626 ns against their 0.595 ns limit, which the flow's
+# repair reads but judged by its estimate, a 309 fF net in the partition, two
+# antenna faults after the flow's last repair, and at the top 43 nets over
+# 300 fF. The top's beam unit now lies in one region, so its gain and sum nets
+# no longer span the band.
+ECO_ROUNDS_ttd_channel := 1
+ECO_ROUNDS_iguazu_ttd := 1
 ECO_CLOCK_REACH := 300
-ECO_CLOCK_SLEW := 0.17
+ECO_CLOCK_SLEW := 0
 ECO_DATA_SLEW_ttd_channel := 0
 ECO_DATA_SLEW_iguazu_ttd := 0
 ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))

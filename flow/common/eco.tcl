@@ -140,7 +140,8 @@ foreach bterm [$block getBTerms] {
 # beside each group of loads that lies more than ECO_CLOCK_REACH um from its
 # driver and sees more than ECO_CLOCK_SLEW ns of slew at the slow corner, and
 # drives that group alone. The SRAMs' early branch keeps its own buffers
-# (macro_clock.tcl), since a buffer there would take from its lead.
+# (macro_clock.tcl), since a buffer there would take from its lead. An
+# ECO_CLOCK_SLEW of 0 turns this off.
 set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
 set slew_limit $::env(ECO_CLOCK_SLEW)
 proc slow_slew {iterm} {
@@ -184,7 +185,7 @@ foreach net [$block getNets] {
     foreach load $group {
       set worst [expr {max($worst, [slow_slew $load])}]
     }
-    if {$worst <= $slew_limit} continue
+    if {$slew_limit <= 0 || $worst <= $slew_limit} continue
     set sum_x 0
     set sum_y 0
     set pins {}
