@@ -1,0 +1,180 @@
+Chip integration
+================
+
+The chip places ``iguazu_ttd`` as one hard block.
+It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
+The figures that the next layout run will change stand in one table at the end (`Layout figures`_), with today's values from run R11, which was built on the former outline.
+
+Outline and pins
+----------------
+
+The committed outline (``flow/common/outline.mk``) gives a partition of 787.2 x 1,753.92 um and a band of 200.34 um.
+We derive the die from it as the file does.
+Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 787.2 = 3,249.6 um.
+The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,753.92 + 15.12 + 200.34 + 18.9 = 2,010.96 um.
+The die is therefore 3,249.6 x 2,010.96 um (6.53 mm2, 1.62:1).
+Partitions 0 to 3 have their lower left corners at x = 20.16, 827.52, 1,634.88 and 2,442.24 um and y = 22.68 um, and the band runs from y = 1,791.72 to 1,992.06 um.
+These are the committed outline's figures, to be measured in the next layout run.
+Runs R01 to R11 used 811.2 x 1,731.24 um partitions, a 302.4 um band and a 3,345.6 x 2,090.34 um die.
+
+=======  =====================================================================================  ======
+edge     ports                                                                                  layer
+=======  =====================================================================================  ======
+south    ``chK_in_data``, ``chK_in_valid``, ``chK_in_ready`` and ``scan_in``/``scan_out``         Metal2
+         bits 4K to 4K+3, straight below the pins of partition K
+north    ``beam_out_data``, ``beam_out_valid``, and ``clk`` and ``rst_n`` at the centre           Metal2
+west     ``thru_in`` in the lower part of the band's height, then ``epoch``, ``ring_clk``,        Metal3
+         ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``scan_en``, ``test_mode`` and
+         ``scan_in``/``scan_out`` bits 16 to 20
+east     ``thru_out``, level with ``thru_in``                                                    Metal3
+=======  =====================================================================================  ======
+
+``make handoff`` writes the pin order of each level to ``build/handoff/LEVEL/LEVEL.pins``, one line per pin with its edge, order along the edge, layer and position.
+The chip should take pin positions from that file rather than from this note.
+
+Port budgets
+------------
+
+An input budget is the latest arrival at the pin, and an output budget the time that the chip's side needs after the pin, both counted from the mean clock arrival at our registers (``constraints/iguazu_ttd.sdc``).
+Every minimum delay is 0 ns.
+
+==================================================================  =========  ===============  ======
+ports                                                               clock      func             shift
+==================================================================  =========  ===============  ======
+``chK_in_data``, ``chK_in_valid`` (in), ``chK_in_ready`` (out)      clk        3.5 ns           25 ns
+``beam_out_data``, ``beam_out_valid`` (out)                         clk        4.3 ns           25 ns
+``thru_in`` (in), ``thru_out`` (out)                                clk        3.9 ns           25 ns
+``epoch`` (in)                                                      clk        3.5 ns           25 ns
+``ring_in_*`` (in), ``ring_out_*`` (out)                            ring_clk   25 ns            25 ns
+``scan_en``, ``test_mode``, ``scan_in``/``scan_out`` bits 0 to 19   clk        4.35 ns (half)   25 ns
+``scan_in``/``scan_out`` bit 20                                     ring_clk   25 ns (half)     25 ns
+``rst_n``, ``ring_rst_n`` (in)                                      none       see Resets
+==================================================================  =========  ===============  ======
+
+The shift budgets are 50% of the 50 ns shift period.
+The budgets assume this of the chip's side:
+
+- The chip's registers at our ports are clocked at the mean arrival at the top's own registers (`Layout figures`_), and any difference comes out of the budget.
+- Every input is driven as by an ``sg13g2_buf_4`` and every output drives 10 fF (``signoff/iguazu_ttd.limits.toml``), so a heavier load or a weaker driver needs a buffer next to the pin.
+- In ``func`` the chip holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
+
+Clocks
+------
+
+``clk`` (115 MHz, 8.695 ns) comes from the chip into the north edge at the centre.
+The top's tree runs east and west along the band to its registers and to one ``clk`` pin on the north edge of each partition.
+At both levels each SRAM hangs on an early branch about 0.8 ns ahead of the registers.
+The tree builder balances the top's registers against the partitions' clock arrival.
+``ring_clk`` (20 MHz, 50 ns) comes in at the west edge, asynchronous to ``clk``, and has its own small tree at the west end of the band.
+Both clocks run at 50 ns in ``shift``.
+The block generates and forwards no clock.
+The insertion delays from the clock pins are in `Layout figures`_.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (control ring) are active low and asserted asynchronously, and each is released through a two-stage synchronizer in its own domain.
+They carry no input delay, and every path from either pin is bounded by one core period with no hold check.
+
+- Each reset must last at least four ``ring_clk`` cycles (200 ns) and four ``clk`` cycles, with both clocks running throughout.
+- The order of release is free. A reset of one domain alone neither replays nor invents a transfer, so the two may be released in either order or together.
+- After ``rst_n`` rises, ``chK_in_ready`` goes high within four cycles, and channel words and ``epoch`` are taken from the first cycle in which it is high.
+- After ``ring_rst_n`` rises, a frame whose B0 arrives in the third ``ring_clk`` cycle is served.
+- A core register access or a push over the ring must wait until RING_STATUS bit 0 reads 0, and is refused with err before that.
+- ``thru_out`` keeps flowing during a core reset.
+
+In ``shift`` the signal ``test_mode`` bypasses both synchronizers, so the chains see the reset pins directly, and the chip must hold both resets inactive for the whole shift.
+
+Test mode
+---------
+
+The block has full scan with one clock domain a chain and chains of at most 900 flops (``SCAN_PLAN`` in ``flow/LEVEL/config.mk``).
+Shift runs at 20 MHz with ``scan_en`` and ``test_mode`` at 1, and ``scan_en`` is also the test enable of the clock gates.
+Only ``func`` and ``shift`` are timed.
+
+=====================  ======================================  ========  ==============  ============================================
+chains                 ports                                   clock     edge            length
+=====================  ======================================  ========  ==============  ============================================
+partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
+top, 4 core chains     bits 16 to 19                           clk       west            about 549 each (2,194 clk registers, run R11)
+top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
+=====================  ======================================  ========  ==============  ============================================
+
+A shift through every chain of both final netlists passed in simulation (run R11).
+
+Supply
+------
+
+The chip's TopMetal2 grid, which runs east and west, lands on our TopMetal1 straps, the top's supply pins.
+They run north and south over the whole die, 5.0 um wide, with 10.0 um between the VDD and the VSS strap of a pair, a pair every 60.48 um and an offset of 15.12 um (``flow/iguazu_ttd/pdn.tcl``).
+The exact strap positions are in the top's GDS.
+We draw nothing on TopMetal2.
+The TopMetal1 straps join each partition from above at its Metal5 straps, which are the partition's supply pins.
+
+The 3% static drop per rail is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
+Both are measured with ideal supplies at the TopMetal1 straps, so the drop in the chip's grid down to them is not part of these figures.
+
+Through bus
+-----------
+
+``thru_in[143:0]`` enters at the west edge and leaves as ``thru_out[143:0]`` at the east edge after two register stages in the band, so ``thru_out`` in cycle n+2 equals ``thru_in`` in cycle n.
+These registers have no reset, so the bus keeps flowing while our core is in reset.
+The chip's front-end and modem must count the two cycles in their pipeline, and each side may take 3.9 ns of the period outside our pins.
+
+Estimates
+---------
+
+- Both SRAM shapes have slow, typical and fast Liberty views in the kit (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m55C``), so no figure rests on a typical-only SRAM model.
+  The SRAM fast view is characterized at -55 C and the standard cells at -40 C, so the fast corner pairs the two temperatures.
+- The top is timed against the partition's abstract (LEF) and its Liberty views, written for each corner in a session of its own from the partition's final database and its extraction.
+  The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
+- The top's tree is balanced to the insertion delay of the partition's slow view less a 0.65 ns margin (measured between estimate and extraction in run R08).
+- The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
+- Every R11 figure belongs to the former outline, so none of them is measured on the committed one yet.
+
+Layout figures
+--------------
+
+Slow corner and ``func`` unless noted, from the run records.
+
+==================================================================  ===========================================================  =====
+figure                                                              value                                                        run
+==================================================================  ===========================================================  =====
+``clk`` pin to the top's registers (min / mean / max)               2.471 / 2.650 / 2.728 ns, skew 0.257 ns                      R11
+``clk`` pin to the queue SRAM clock pins                            1.736 ns, 0.915 ns ahead of the top's registers              R11
+``clk`` pin to the partitions' ``clk`` pins (clock-tree estimate)   1.347 ns                                                     R11
+partition ``clk`` pin to its registers (min / mean / max)           1.659 / 1.929 / 2.359 ns, skew 0.700 ns                      R11
+partition ``clk`` pin to the ring SRAM clock pins                   1.192 ns, 0.737 ns ahead of the partition's registers        R11
+partition boundary registers against the top's at their ports       0.026 to 0.166 ns later                                      R11
+``ring_clk`` pin to its registers                                   not given in the run's record                                R11
+port-register skew, partition (at most 0.5 ns)                      0.413 ns                                                     R11
+clock-pin slew at typical (at most 150 ps)                          partition 214.7 ps at 2 registers (miss), top passes         R11
+setup WNS, partition                                                +0.400 ns                                                    R11
+setup WNS, top on the partition's views                             -0.328 ns (miss)                                             R11
+setup WNS, flat                                                     -0.537 ns (miss)                                             R11
+hold WNS, partition                                                 +0.023 ns                                                    R11
+hold WNS, top on the partition's views                              +0.053 ns                                                    R11
+hold WNS, flat                                                      +0.165 ns slow, -0.013 ns fast (miss)                        R11
+setup WNS in ``shift``, flat                                        +17.539 ns slow, +22.104 ns fast                             R11
+static IR drop, partition (at most 1.5%)                            VDD 0.072%, VSS 0.089%                                       R11
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.078%, VSS 0.100%                                       R11
+static IR drop, both levels (at most 3%)                            VDD 0.150%, VSS 0.189%                                       R11
+==================================================================  ===========================================================  =====
+
+Open items
+----------
+
+Nothing is signed off.
+These items stand open, as the README lists them, with their figures in ``signoff/pending`` and the table above.
+
+- Setup at the top and across the hierarchy misses in the beam unit, whose cells the placer spreads along 2.7 mm of the band (run R11). A region that the band can route is the next floorplan work.
+- At the top, 43 nets are over 300 fF at the slow corner, the worst on the through bus's first stage at 345 fF (run R11).
+- In the partition, 2 read-data nets exceed the antenna ratio, 6 SRAM address inputs their slew limit, 1 net 300 fF, and 2 south-band input registers the clock-pin slew (run R11).
+- Flat hold misses at the fast corner on 12 endpoints, partly across the partition boundary (run R11).
+- The top's GDS has 2 Metal2 spacing markers (M2.b) where top wires meet the north pins of ``u_channel0`` and ``u_channel3`` (run R11). Their cause is not traced yet.
+- Run R11's GDS carries fill on TopMetal2 at both levels and on TopMetal1 in the partition, so it must not go under the chip's grid. The flow now fills only the layers that each level may draw, and no layout has been built with it yet.
+- The band of run R11 was larger than its logic needed (30.5% of its free area against 50%). The committed outline's band of 200.34 um answers this and is not built yet.
+- In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
+- Three mutants survive that no test within the specification can catch (``doc/verification.rst``).
+- The locked cell count of 36,000 per partition is about twice the requirements' estimate of 18,000, and the design has 25,270 logic cells per partition (run R01).
+- The hand-off holds no abstract or timing view of ``iguazu_ttd`` itself (``mk/handoff.mk`` writes LEF and Liberty views of the partition only), so the chip reads the top's GDS, netlist, SPEF and SDC.
