@@ -92,8 +92,9 @@ finish-ttd_channel: route-ttd_channel $(call fill_config,ttd_channel)
 # The views are timed with the final SPEF. The fitted wire RC names the slow
 # and fast corners, which a session of one corner lacks, so these sessions
 # read the platform's table instead.
-# The cover obstructions of the layers that hold no shape outside the
-# partition's outline are clipped to it (scripts/clip_abstract.py).
+# The cover obstructions of Metal2, Metal3 and Metal5 are clipped to the
+# partition's outline, and the few shapes that reach past it are added back
+# from its GDS (scripts/clip_abstract.py).
 PARTITION_VIEWS := $(call RESULTS,ttd_channel)
 ABSTRACT_CLIPPED_LAYERS := Metal2 Metal3 Metal5
 abstract-ttd_channel: finish-ttd_channel
@@ -102,7 +103,8 @@ abstract-ttd_channel: finish-ttd_channel
 	    $(call ORFS,ttd_channel) do-generate_abstract CORNERS=$$corner LAYER_PARASITICS_FILE= || exit 1; \
 	    sed -i "1s/^library (ttd_channel)/library (ttd_channel_$$corner)/" $(PARTITION_VIEWS)/ttd_channel_$$corner.lib; \
 	  done; \
-	  python3 scripts/clip_abstract.py $(PARTITION_VIEWS)/ttd_channel.lef $(ABSTRACT_CLIPPED_LAYERS) || exit 1; \
+	  $(PYTHON_EXE) scripts/clip_abstract.py $(PARTITION_VIEWS)/ttd_channel.lef $(PARTITION_VIEWS)/6_final.gds \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(ABSTRACT_CLIPPED_LAYERS) || exit 1; \
 	fi
 
 # ECO
@@ -136,7 +138,13 @@ abstract-ttd_channel: finish-ttd_channel
 # antenna faults after the flow's last repair, and at the top 43 nets over
 # 300 fF. The top's beam unit now lies in one region, so its gain and sum nets
 # no longer span the band.
-ECO_ROUNDS_ttd_channel := 1
+# The partition takes two: its first round's buffers on nets that cross the
+# bank column were sized on placement estimates, which take such a net
+# straight over the macros rather than through a side strip, and sign-off
+# then read -0.761 ns of setup and 12 SRAM inputs over their slew limit on
+# its result (run R12's first round). The second round repairs them on
+# their extraction.
+ECO_ROUNDS_ttd_channel := 2
 ECO_ROUNDS_iguazu_ttd := 1
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0

@@ -7,36 +7,99 @@ shapes. The partition's Metal1 rails and Metal4 straps reach 0.22 um past its
 north and south edges, so that box, and with it the obstruction on every
 layer, ends 0.22 um outside the outline, and covers the outer ends of the
 edge pins: the router at the top then finds no access point on them
-(DRT-0073). The obstructions on the layers named here, which hold no shape
-outside the outline, are clipped to the outline (SIZE); the others stay as
-written, since their shapes do reach past it.
+(DRT-0073). The obstructions on the layers named here are clipped to the
+outline (SIZE); the others stay as written.
 
-usage: clip_abstract.py LEF LAYER...
+The via stacks from the edge rails to the Metal4 straps leave Metal2 and
+Metal3 pads up to 0.145 um outside the outline, and with them clipped away
+the top routed Metal2 within 0.13 um of two of them (M2.b in run R11's
+merged GDS). Each piece of a named layer's drawn shapes that lies outside
+the outline in the block's GDS is therefore added back as an obstruction of
+its own.
+
+usage: clip_abstract.py LEF GDS LAYER_MAP LAYER...
 The LEF is rewritten in place. The script fails if the LEF has no SIZE, no
-OBS section, or no obstruction on a named layer.
+OBS section, or no obstruction on a named layer, or if the GDS has no cell
+of the LEF's macro or a layer is missing from the layer map.
 """
 import re
 import sys
 
+import klayout.db as kdb
+
+
+def drawing_layers(map_path, names):
+    """GDS layer and datatype of each named layer's drawn shapes."""
+    found = {}
+    for line in open(map_path):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] in names and "NET" in fields[1].split(","):
+            found[fields[0]] = (int(fields[2]), int(fields[3]))
+    missing = sorted(set(names) - set(found))
+    if missing:
+        sys.exit(f"FAIL {map_path}: no drawing layer for {', '.join(missing)}")
+    return found
+
+
+def shapes_outside(gds_path, macro, width, height, layers):
+    """Rectangles of each layer's drawn shapes outside the outline, in um."""
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    cell = layout.cell(macro)
+    if cell is None:
+        sys.exit(f"FAIL {gds_path}: no cell {macro}")
+    dbu = layout.dbu
+    right, top = round(width / dbu), round(height / dbu)
+    outline = kdb.Region(kdb.Box(0, 0, right, top))
+    # Only shapes that touch a band of 5 um along the edges can reach past them.
+    reach = round(5.0 / dbu)
+    edges = [kdb.Box(-reach, -reach, right + reach, reach), kdb.Box(-reach, top - reach, right + reach, top + reach),
+             kdb.Box(-reach, -reach, reach, top + reach), kdb.Box(right - reach, -reach, right + reach, top + reach)]
+    pieces = {}
+    for name, (number, datatype) in layers.items():
+        index = layout.find_layer(number, datatype)
+        rectangles = []
+        if index is not None:
+            near_edges = kdb.Region()
+            for edge in edges:
+                near_edges.insert(kdb.Region(cell.begin_shapes_rec_touching(index, edge)))
+            outside = (near_edges - outline).merged()
+            for polygon in outside.decompose_convex_to_region().each():
+                box = polygon.bbox()
+                rectangles.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+        pieces[name] = rectangles
+    return pieces
+
+
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
 
 def main():
-    if len(sys.argv) < 3:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
-    path, layers = sys.argv[1], set(sys.argv[2:])
+    path, gds_path, map_path, layers = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
     text = open(path).read().split("\n")
     size = None
+    macro = None
     for line in text:
+        match = re.match(r"\s*MACRO\s+(\S+)", line)
+        if match and macro is None:
+            macro = match.group(1)
         match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", line)
         if match:
             size = (float(match.group(1)), float(match.group(2)))
             break
-    if size is None:
-        sys.exit(f"FAIL {path}: no SIZE")
+    if size is None or macro is None:
+        sys.exit(f"FAIL {path}: no MACRO or SIZE")
     width, height = size
+    outside = shapes_outside(gds_path, macro, width, height, drawing_layers(map_path, layers))
+
     in_obs = False
     seen_obs = False
     layer = None
     clipped = {}
+    added = {}
     out = []
     for line in text:
         stripped = line.strip()
@@ -53,12 +116,13 @@ def main():
             if new[0] >= new[2] or new[1] >= new[3]:
                 sys.exit(f"FAIL {path}: obstruction {values} on {layer} lies outside the outline")
             indent = line[: len(line) - len(line.lstrip())]
-            line = indent + "RECT  " + " ".join(f"{v:g}" for v in new) + " ;"
-            if new != values:
-                clipped.setdefault(layer, 0)
-                clipped[layer] += 1
-            else:
-                clipped.setdefault(layer, 0)
+            line = indent + "RECT  " + " ".join(number(v) for v in new) + " ;"
+            clipped[layer] = clipped.get(layer, 0) + (new != values)
+            if layer not in added:
+                out.append(line)
+                added[layer] = outside[layer]
+                out.extend(indent + "RECT  " + " ".join(number(v) for v in box) + " ;" for box in added[layer])
+                continue
         out.append(line)
     if not seen_obs:
         sys.exit(f"FAIL {path}: no OBS section")
@@ -67,7 +131,8 @@ def main():
         sys.exit(f"FAIL {path}: no obstruction on {', '.join(missing)}")
     open(path, "w").write("\n".join(out))
     for name in sorted(clipped):
-        print(f"{path}: {clipped[name]} obstruction(s) on {name} clipped to 0 0 {width:g} {height:g}")
+        print(f"{path}: {clipped[name]} obstruction(s) on {name} clipped to 0 0 {width:g} {height:g}, "
+              f"{len(added[name])} shape(s) outside the outline added")
 
 
 if __name__ == "__main__":

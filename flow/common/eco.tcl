@@ -203,6 +203,48 @@ foreach net [$block getNets] {
   }
 }
 
+# DRIVERS OF NETS OVER THEIR LIMITS
+# repair_design judges the nets that it changes by their placement estimate,
+# which takes a net across the partition's bank column straight over the
+# macros rather than through a side strip, so a net that the extraction
+# shows over its slew or capacitance limit can keep its driver: the
+# partition's second round of run R12 changed nothing on 12 SRAM inputs at up
+# to 0.694 ns against 0.595 ns. The driver of each such net becomes the
+# strongest cell of its kind.
+with_output_to_variable violators {
+  report_check_types -max_slew -max_capacitance -violators
+}
+proc is_dont_use {name} {
+  foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}] {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set upsized 0
+set drivers [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$other getInst] }
+  }
+}
+dict for {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
+  set strongest $size
+  foreach cell [get_lib_cells */${kind}_*] {
+    if {[regexp "^${kind}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $strongest && ![is_dont_use [get_name $cell]]} {
+      set strongest $other
+    }
+  }
+  if {$strongest == $size} continue
+  replace_cell $name ${kind}_$strongest
+  puts "ECO: $name from $master to ${kind}_$strongest"
+  incr upsized
+}
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -254,7 +296,7 @@ foreach net [dict values $touched] {
     incr destroyed
   }
 }
-puts "ECO: [llength $changed] cells changed or new, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
+puts "ECO: [llength $changed] cells changed or new, $upsized drivers upsized, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The flow's metal fill goes before detailed routing, since the router does
