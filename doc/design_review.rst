@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it and were given only the requirements and the plan.
 Each row below is a fault that a worked case showed, with the fix that the specification now carries and the test or run that covers it.
-A later review of the plan added rows P1 to P4.
+A later review of the plan added rows P1 to P4, and a review of the changed floorplan rows F1 to F6.
+That review read a plan with 787.2 um partitions and a 200.34 um band; the outline that was built (806.4 um partitions, a 264.6 um band) followed from its findings F1 and F4 and from run R12's routes, and has not been reviewed again.
 "Covered by" names the check as it stands in the repository; a row whose check has not run yet says so.
 
 .. list-table::
@@ -80,3 +81,34 @@ A later review of the plan added rows P1 to P4.
      - moderate
      - On underrun the delay holds, the queue is flushed and pushes are dropped until STOP; software then reloads, arms and starts the channel with the next epoch.
      - Testbench run ``segments`` (underrun, drop, STOP, push, arm, epoch).
+   * - F1
+     - The band's 49.8% counts the 22.68 um south strip, which lies 1,770 um from the band and holds only the south port buffers; on the rows of the gap, the band and the north strip the top's logic takes 57.3%, and west of the beam region, where the ring slave, the register file, the time base, the queue's control and the first through-bus stage must fit, about 169,000 um2 remain.
+     - serious
+     - The target counts every row of the top, as the specification's die-area limit for the top does. The band of 53 rows then failed global routing for want of east-west tracks (F4), so the band is 70 rows and the top's logic takes about 35% of its rows, a listed miss.
+     - The target check (``make targets-iguazu_ttd``); run R12's placements and global routes (``runs/r12_new_outline.rst``).
+   * - F2
+     - The partition's 51.9% counts the blocked rows beside the banks; on the rows that take cells the logic fills about 59%.
+     - moderate
+     - No change: the specification's die-area limit for the partition counts those rows too, and a partition at 52% of its placeable rows would exceed that limit. The north band held 59% of its rows in run R11 and routed clean.
+     - Global and detailed routing of the partition in run R12.
+   * - F3
+     - A copy of the applied gain loaded from the time base's applied register takes the new gain one edge late, so beam word k − 12 after an epoch in cycle k comes out with the old gain; a copy built like the original may be merged with it by synthesis.
+     - moderate
+     - The copy loads from the buffered ``GAIN`` with the time base's start pulse, as the original does. The two sit in separate modules of the hierarchical netlist, which keeps both (16 flops in each of ``u_time_base`` and ``u_beam`` in run R12's synthesis).
+     - Testbench (every run compares each beam word with the model, gain changes at an epoch included); ``signoff`` equivalence.
+   * - F4
+     - Beside the queue macros only Metal5 passes over them and Metal3 runs below and above them, about 500 to 630 tracks, against about 500 nets that must pass there, the queue's write data and addresses included.
+     - moderate
+     - Confirmed by global routing: bands of 53 and 58 rows overflowed 12,885 and 6,387 times beside the macros with the macros at the west end, and splitting the macros between the band's ends spread the queue's control (22 ns of setup missed at placement). The band is 70 rows.
+     - Global-route overflow of run R12's top (``runs/r12_new_outline.rst``).
+   * - F5
+     - A beam region of the band's full height would cover the band-register rows of partitions 2 and 3.
+     - minor
+     - Every band region starts above the band registers' nine rows.
+     - Floorplan script (``flow/iguazu_ttd/macros.tcl``); legalization of run R12's top.
+   * - F6
+     - A clock buffer every 200 um cannot stand inside the 439.54 um blocked strip beside a bank pair, so the tree's buffers are legalized into the bands and move the SRAM lead.
+     - minor
+     - No change: one unbuffered segment beside a bank pair drives its loads with a slew within the limit, and the skew script measures the SRAM lead on the final layout.
+     - ``make clock-report-ttd_channel`` and sign-off ``clocks`` in run R12.
+

@@ -384,61 +384,56 @@ The beam output is unchanged cycle for cycle and the latency stays 18 clocks (te
 Floorplan
 ---------
 
-The die is 3,249.6 x 2,010.96 um (1.62:1, 6.53 mm2), sized from the measured logic of the first synthesis (run R01) at 52% of the partitions' free area and 50% of the top's.
+The die is 3,326.4 x 2,033.64 um (1.64:1, 6.76 mm2).
+The partitions are sized from the measured logic at 52% of their free area; the top's band is sized by the east-west buses that must pass its queue macros, which a band at 50% of the top's logic cannot route (below, and ``runs/r12_new_outline.rst``).
 
-- The four partitions (787.2 x 1,753.92 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
+- The four partitions (806.4 x 1,712.34 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
   Each takes its channel straight from the south pins below it and sends its samples straight north.
-- A band of 200.34 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
-  Each partition's band registers (``u_bandK``) sit in the lowest 35 um of the band above it, so that no top signal runs in the channels between partitions.
-- The two queue macros stand side by side along the band's north edge with their pins facing down, 60 um from the west end of the band, over the first two partitions.
-  The ring slave, the register file and the time base, which push into the queue and whose ports are on the west edge, sit under and beside them, and the queue's read data leave along the band to every partition's band registers.
-- The beam unit has a region of 1,250 um of the band's full height, ending 150 um short of the east end, and the ``beam_out`` pins stand above its middle.
+- A band of 264.6 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
+  Each partition's band registers (``u_bandK``) sit in the lowest 9 rows of the band above it, so that no top signal runs in the channels between partitions.
+- The two queue macros stand side by side along the band's north edge with their pins facing down, 120 um from the band's west end.
+  The ring slave, the register file, the time base and the queue's control, which push into the queue and whose ports are on the west edge, sit under and beside them, and the queue's read data leave along the band to every partition's band registers.
+- The beam unit has a region of 1,100 um of the band's height, ending 150 um short of its east end, with the ``beam_out`` pins above its middle.
   Its adder and multipliers therefore stay together, with the applied gain copied into a register of its own beside the multipliers.
-- The through bus's first stage sits by the west pins, in the 60 um margin and under the west queue macro, and its second stage in the last 150 um of the band by the east pins.
-  The bus therefore crosses the band once, between the two stages, in one clock.
+- The through bus's first stage sits in the 120 um margin by the west pins, and its second stage in the last 150 um of the band by the east pins, so the bus crosses the band once, between its stages, in one clock.
 - Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
-  From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 770.06 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
-  Strips of 50.4 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands.
+  From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 728.48 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
+  Strips of 60 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands.
   The strips beside the banks are placement blockages, so that they serve only these buses.
   The first global route (run R05) had a 131 um middle band and open strips: the placer spread about 7,600 Farrow cells into the strips and the lower bands, and 24,313 global-route overflows followed, almost all over the banks.
 
 Sizes are derived as follows.
 
 - Partition area: the synthesized logic at ``FRAC_BITS`` = 8 is 389,269 um2 after scan replacement (run R11). At 52% it needs 748,600 um2 of free area (rows) beside the four macros and their halos, which remove 629,700 um2 of rows, so 1,378,300 um2 of core in all.
-  The rows beside the banks count as free area although the strips' blockages keep cells out of them.
-- Partition width: the macro width of 685.49 um plus two strips sized by their tracks (below), 787.2 um in all (1,640 sites).
-  The height follows from the area: 464 rows of 3.78 um, 1,753.92 um, which gives 51.9% (run R12's placement) and 1,380,690 um2 of die.
-- Top band: the top's synthesized logic is 285,068 um2 (run R12). At 50% it needs 570,100 um2 of rows.
-  The south strip, the gap, the band and the north strip span the die's width, and the queue macros with their halos remove about 264,000 um2 of rows, so the band is 53 rows (200.34 um), which gives 49.8% (run R12's floorplan).
-- Die: four partitions and five 20.16 um gaps give 3,249.6 um; 22.68 + 1,753.92 + 15.12 + 200.34 + 18.9 um give 2,010.96 um.
+  The rows beside the banks count as free area, as they do in the specification's die-area limit, although the strips' blockages keep cells out of them; on the rows that take cells the logic fills about 59%.
+- Partition width: the macro width of 685.49 um plus two strips sized by their tracks (below), 806.4 um in all (1,680 sites).
+  The height follows from the area: 453 rows of 3.78 um, 1,712.34 um, which gives 51.9% of 749,500 um2 and 1,380,830 um2 of die, within the specification's 1,395,000 um2.
+- Band: 70 rows (264.6 um). The top's synthesized logic (285,068 um2, run R12) takes about 35% of the top's rows, against the 50% target, and the die is 6.76 mm2 against the specification's 6.6 mm2.
+  Both misses come from the band's height, which the east-west buses set (below).
+- Die: four partitions and five 20.16 um gaps give 3,326.4 um; 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 um give 2,033.64 um.
 - The outline of runs R03 to R11 (811.2 x 1,731.24 um partitions, 63 um strips, a 302.4 um band with the queue macros in its centre) held 50.4% in the partition and 30.5% in the band (run R11), and was replaced.
 
-Vertical buses in the partition's strips (global-routing tracks per strip of 50.4 um, 0.48 um pitch):
+Vertical buses in the partition's strips (global-routing tracks per strip, 0.48 um pitch, half of Metal2 and 85% of Metal4 given to global routing):
 
-==========================================  =========  ===========================================
-quantity                                    tracks     note
-==========================================  =========  ===========================================
-Metal2, 80% of 105                          84         the strips hold no pins, so less is held back
-Metal4, 85% of 105, less the supply straps  79         two 2 um straps every 40.32 um
-both layers, both strips                    326
-nets across banks 2 and 3                   264        run R12's clock tree (239 in run R11)
-nets across banks 0 and 1                   144        run R11
-==========================================  =========  ===========================================
+==========================================  ==========  ==========  ===========================================
+quantity                                    50.4 um     60 um       note
+==========================================  ==========  ==========  ===========================================
+Metal2                                      52          62          half of the tracks; the rest is held for pin access
+Metal4, less the supply straps              79          91          two 2 um straps every 40.32 um
+both layers, both strips                    262         306
+nets across banks 2 and 3                   264         264         run R12's clock tree (239 in run R11)
+==========================================  ==========  ==========  ===========================================
 
-With half of Metal2 held back, as in the bands, the two strips give 262 tracks, and the first global route of run R12 overflowed 2,061 times beside banks 2 and 3.
-The share applies to the whole layer, so the bands' Metal2 gets it too: a regional setting can only take tracks away, and one that held the bands to half made the router read a Metal2 capacity 74 times the layer's (run R12).
-Detailed routing decides whether the bands' pins are still reached.
+Strips of 50.4 um overflowed global routing 2,061 times beside banks 2 and 3 (run R12).
+Giving global routing 80% of Metal2 removed the overflow, but detailed routing then took long detours through the crowded bands and sign-off read -0.761 ns of setup (run R12), so the strips are 60 um with the platform's share.
 
-East-west buses in the top's band (horizontal tracks at 0.42 um pitch, less the global-routing share held back and the Metal5 straps):
+East-west buses in the top's band, at a cross-section beside the queue macros (run R12's placements):
 
-===========================================  =========  ===========================================
-cross-section                                tracks     nets that must pass
-===========================================  =========  ===========================================
-band, gap and north strip, no macro (234 um)  about 910  through bus 144, samples to the beam unit up to 3 x 73, segment data 128
-under and over the queue macros               about 630  through bus 144, segment data 128, samples of channels 0 and 1
-===========================================  =========  ===========================================
-
-Metal3 is blocked over the queue macros, so there only Metal5 passes over them and Metal3 runs in the 24 um strip beneath.
+- The nets that must pass are the through bus (144), the segment data to every band register (128), the samples of the partitions west of the beam unit (up to 146), the queue's write data and addresses along the macros (80), and the control ring's and register file's own wiring: 450 to 600 nets at the cross-sections that the placements showed, with many multi-pin nets crossing more than once.
+- Global routing gives a horizontal gcell row of 7.2 um about 30 tracks on Metal3 and Metal5 together, and 16 where the queue macros block Metal3.
+- With a band of 53 rows (the 50% band) and of 58 rows (the tallest within the specification's die area), every gcell row beside the macros was full and global routing overflowed 12,885 and 6,387 times between x = 400 and 1,600 um, spilling onto the partitions, where no horizontal layer is free (run R12).
+  Splitting the queue macros between the band's ends relieved the cross-section but spread the queue's control between them, and its occupancy update missed setup by 22 ns at placement.
+  The 70-row band adds about 190 tracks to each cross-section.
 
 Power and layers
 ----------------

@@ -59,6 +59,11 @@ if {[info exists ::env(GLOBAL_ROUTE_CAPACITY_TCL)]} {
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # ELECTRICAL REPAIR
+# The repair sizes the buffers it adds by their nets' placement estimates,
+# which take a net across the partition's bank column straight over the
+# macros; its one- and two-drive buffers then drove up to 256 fF of routed
+# wire in run R12. It uses none weaker than sg13g2_buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 
 # LONG DATA WIRES

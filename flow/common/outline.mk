@@ -1,5 +1,5 @@
 # OUTLINE
-# A partition is 1640 sites by 464 rows. The top's outline around the four
+# A partition is 1680 sites by 453 rows. The top's outline around the four
 # partitions is set in its own configuration.
-export PARTITION_WIDTH = 787.2
-export PARTITION_HEIGHT = 1753.92
+export PARTITION_WIDTH = 806.4
+export PARTITION_HEIGHT = 1712.34

@@ -24,12 +24,29 @@ endif
 
 # FLOORPLAN
 include $(PROJECT_ROOT)/flow/common/outline.mk
+# The top stands the four partitions in a row, 42 sites apart and from the
+# west and east edges, over 6 rows for the south port buffers, then leaves
+# 4 rows, a 70-row band for its own logic and 5 rows along the north edge.
+# The band's height is set by the east-west buses that pass the queue macros,
+# not by its logic: bands of 53 and 58 rows overflowed global routing there
+# in every floorplan that run R12 tried (runs/r12_new_outline.rst).
+export PARTITION_SPACING = 20.16
+export SOUTH_STRIP = 22.68
+export BAND_GAP = 15.12
+export BAND_HEIGHT = 264.6
+export NORTH_STRIP = 18.9
+export TOP_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 5 * $(PARTITION_SPACING) + 4 * $(PARTITION_WIDTH) }')
+export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SOUTH_STRIP) + $(PARTITION_HEIGHT) + $(BAND_GAP) + $(BAND_HEIGHT) + $(NORTH_STRIP) }')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0.48 0 $(shell awk 'BEGIN { printf "%.2f", $(TOP_WIDTH) - 0.48 }') $(TOP_HEIGHT)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_ORIENTATIONS = R0
+export QUEUE_MARGIN = 120
+export QUEUE_GAP = 8
+export THRU_MARGIN = 150
+export BEAM_REGION_WIDTH = 1100
 export MAX_ROUTING_LAYER = TopMetal1
 
 # HOOKS
@@ -45,7 +62,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
 export GLOBAL_ROUTE_CAPACITY_TCL = $(FLOW_DIR)/route_capacity.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The band holds its logic at about 65% of the rows beside the queue macros
+# and under the band registers, so the placer's target lies above that;
+# at 0.55 it spread every module over the whole band.
+export PLACE_DENSITY = 0.70
 # The timing-driven placer stops here with RSZ-2008 (wire step options empty)
 # while it rebuffers the core reset, which reaches all four partitions.
 export GPL_TIMING_DRIVEN = 0

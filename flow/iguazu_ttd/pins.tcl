@@ -27,19 +27,27 @@ foreach inst [$block getInsts] {
 }
 
 # NORTH EDGE
-# The beam output and the core clock and reset leave between the queue macros.
+# The beam output leaves above the middle of the beam unit's region; the core
+# clock and reset enter at the die's centre.
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ttd_channel"} {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set beam_middle [expr {$east_edge - $::env(THRU_MARGIN) - $::env(BEAM_REGION_WIDTH) / 2.0}]
 set middle [expr {$die_width / 2}]
 set beam [ports_matching beam_out_data[*]]
-place_pin_row north [lrange $beam 0 31] [expr {$middle - 59}] [expr {$middle - 4}]
+place_pin_row north [lrange $beam 0 31] [expr {$beam_middle - 59}] [expr {$beam_middle - 4}]
+place_pin_row north [concat [lrange $beam 32 63] beam_out_valid] [expr {$beam_middle + 4}] [expr {$beam_middle + 59}]
 place_pin_row north {clk rst_n} [expr {$middle - 3}] [expr {$middle + 3}]
-place_pin_row north [concat [lrange $beam 32 63] beam_out_valid] [expr {$middle + 4}] [expr {$middle + 59}]
 
 # WEST AND EAST EDGES
 # The through bus, the epoch strobe, the control ring and the test ports enter
-# beside the band.
+# beside the band, the through bus in its lower four fifths.
 set band_bottom [expr {$::env(SOUTH_STRIP) + $::env(PARTITION_HEIGHT) + $::env(BAND_GAP)}]
 set band_top [expr {$band_bottom + $::env(BAND_HEIGHT)}]
-set split [expr {$band_bottom + 245}]
+set split [expr {$band_bottom + 0.8 * $::env(BAND_HEIGHT)}]
 place_pin_row west [ports_matching thru_in[*]] [expr {$band_bottom + 2}] $split
 place_pin_row west [concat epoch ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matching ring_out_*] \
   scan_en test_mode [lrange [ports_matching scan_in[*]] 16 20] [lrange [ports_matching scan_out[*]] 16 20]] $split [expr {$band_top - 2}]

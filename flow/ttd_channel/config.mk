@@ -28,7 +28,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_CAPACITY_TCL = $(FLOW_DIR)/route_capacity.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68

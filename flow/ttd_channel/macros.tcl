@@ -27,7 +27,7 @@ set bank_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}
 set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
 
 # The column is centred on a site boundary, which leaves the two side strips of
-# about 50 um for the vertical buses.
+# about 60 um for the vertical buses.
 set core_width [expr {[$core dx] / double($dbu)}]
 set x [expr {[$core xMin] / double($dbu) + 0.48 * round(($core_width - $bank_width) / 2 / 0.48)}]
 set y0 [expr {[$core yMin] / double($dbu) + $south_band}]

@@ -1,5 +1,4 @@
 source $::env(FLOW_COMMON)/pre_global_route.tcl
-source $::env(GLOBAL_ROUTE_CAPACITY_TCL)
 
 source $::env(FLOW_COMMON)/port_buffers.tcl
 global_connect
