@@ -228,10 +228,15 @@ test ci:
 	scripts/ci.sh
 
 # PICTURE
-# The README's picture of the final top, rendered by KLayout from its GDS.
+# The README's floorplan of the final top, drawn from both levels' final
+# databases: OpenROAD lists the macros and cells, and KLayout renders them.
+PICTURE_BOXES := $(BUILD)/picture/boxes.txt
 .PHONY: picture
 picture: finish-iguazu_ttd
-	$(PYTHON_EXE) scripts/gds_picture.py $(call RESULTS,iguazu_ttd)/6_final.gds doc/layout.png 1000 625
+	@mkdir -p $(dir $(PICTURE_BOXES))
+	openroad -no_init -python -exit scripts/floorplan_picture.py boxes $(call RESULTS,iguazu_ttd)/6_final.odb \
+	  $(call RESULTS,ttd_channel)/6_final.odb $(PICTURE_BOXES)
+	$(PYTHON_EXE) scripts/floorplan_picture.py render $(PICTURE_BOXES) doc/layout.png 1000
 
 # SIGN-OFF
 # `make signoff` builds both levels to GDS, runs `signoff run` on each, the
