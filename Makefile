@@ -152,6 +152,9 @@ ECO_DATA_SLEW_ttd_channel := 0
 ECO_DATA_SLEW_iguazu_ttd := 0
 ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
+# The round fills the layout again, with the level's own fill layers: with the
+# platform's, run R12's rounds drew fill on TopMetal1 and TopMetal2 in the
+# partition and on TopMetal2 at the top.
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
   checksum=$$({ cat flow/common/eco.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
   if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && [ "$$checksum" = "$$(cat $$stamp)" ]; then \
@@ -161,6 +164,7 @@ eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
       echo "$(1): ECO round $$round" && \
       signoff run signoff/$(1).toml --only parasitics --out $(call ECO_EXTRACTION,$(1)) -j $(SIGNOFF_JOBS) && \
       $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco$$round NUM_CORES=$(ROUTE_THREADS) \
+        FILL_CONFIG=$(call fill_config,$(1)) \
         ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW_$(1)) \
         ECO_SPEF_slow=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
         ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \

@@ -20,12 +20,12 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - Ring macros turned by 90 degrees put their 112 Metal4 supply bars parallel to the Metal5 straps, so the straps join them only by chance, and put 0.26 um Metal2 pins on a vertical edge.
      - serious
      - Macros stay R0 or MX, stacked in two facing pairs with south, middle and north logic bands and 35 um side strips; partition about 755 x 1,640 um.
-     - Floorplan check in CI (macro orientation R0 and MX, runs R02 and R03); ``signoff`` grid and macros checks and IR at the partition (first full pass, not run yet).
+     - Floorplan check in CI (macro orientation R0 and MX, runs R02 and R03); ``signoff`` grid and macros checks and IR at the partition, passing in runs R11 and R12 (VDD 0.078%, VSS 0.074% in run R12).
    * - R2
      - After reset a channel started at D0 = 1,955 reads positions never written, for about 860 clocks with ``beam_out_valid`` high; the macro model gives X, silicon stale data.
      - serious
      - A saturating count of words written since reset; older taps read as zero in RTL and model.
-     - Testbench run ``extremes`` (start at DMAX right after reset, early taps zero as the model says); gate-level runs from random starts in ``signoff`` (not run yet).
+     - Testbench run ``extremes`` (start at DMAX right after reset, early taps zero as the model says); gate-level runs from random starts in ``signoff`` (``gatesim``), passing at both levels in run R12.
    * - R3
      - Disabling channel 2 with I = +12,000 froze its gated output with valid high, adding a constant 12,000 times the gain to the beam.
      - serious
@@ -35,7 +35,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - After an odd number of pushes a core reset alone made the core take the held word again, and a ring reset alone made it execute a write of reset values; a push during core reset overwrote held data.
      - serious
      - Toggle handshakes with held data; a reset never clears the other domain's flops; each side masks its detector while the other domain is in reset; transfers during core reset or while busy are refused with err; each reset lasts at least four ``ring_clk`` cycles.
-     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings (not run yet).
+     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings, passing at both levels in run R12.
    * - R5
      - Two queue macros left a strip of 33 to 63 um in a 210 um band, where about 600 scan flops, the ring slave and hold cells needed 85 to 161% of the 50% budget.
      - serious
@@ -50,7 +50,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - A registered ``rst_n`` at the band and the partition let ``ch_in_ready`` fall two edges late, so two words per channel were accepted in reset.
      - moderate
      - ``rst_n`` goes from the top's synchronizer straight to every partition flop.
-     - Testbench check that ``chK_in_ready`` is low in the first clock of every reset, in every run; recovery and removal timing in ``signoff`` (not run yet).
+     - Testbench check that ``chK_in_ready`` is low in the first clock of every reset, in every run; recovery and removal timing in ``signoff``, passing at both levels in run R12.
    * - R8
      - At zero delay the pair (2k, 2k+1) needs samples up to 2k+2, written one clock after word k, so the read is one clock later than the table showed.
      - moderate
@@ -60,7 +60,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - DIN hold is 1.034 ns at the slow corner (0.396 ns fast); with 0.26 ns clock-to-output and the SRAM clock 0.4 ns early, all 128 DIN pins of a partition missed hold by 0.43 ns, and the queue macros had no early branch.
      - moderate
      - Every SRAM, the queue macros included, on an early clock branch about 0.8 ns ahead at the slow corner; delay cells for the rest.
-     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09, 0.74 ns and 0.92 ns in run R11 (``make clock-report-LEVEL``, slow corner); no SRAM input misses hold at sign-off in run R09.
+     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09, 0.74 ns and 0.92 ns in run R11 (``make clock-report-LEVEL``, slow corner); in run R12 0.87 ns in the partition, but the queue macros, moved to the band's west end, were clocked 0.10 ns after the top's registers and missed hold by 0.305 ns at their read address, an open miss.
    * - P1
      - With Dint = 10 and frac = 0.25 the window p − 1 to p + 2 centred on p to p + 1 gives x(p + 0.25), a delay of 9.75, and the delay jumps by two samples as D crosses 11; a model written from the same text agrees, so the tests pass.
      - serious
@@ -70,7 +70,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - A ring reset that clears core-side synchronizer flops asynchronously while ``clk`` runs makes their XOR pulse, so the queue's write enable can take an invented push or go metastable; a reset between the two row writes of a push zeroes the second row.
      - serious
      - Held data without reset; toggles reset only in their own domain; the other domain's reset synchronized and used to mask and track synchronously; the toggle has one flop more than that reset synchronizer.
-     - Testbench runs ``sweep_core`` and ``sweep_ring``; ``signoff`` crossings (not run yet). Zero-delay simulation cannot show the asynchronous pulse itself, so the synchronizer structure, judged by the crossings check, is what covers it.
+     - Testbench runs ``sweep_core`` and ``sweep_ring``; ``signoff`` crossings, passing at both levels in run R12. Zero-delay simulation cannot show the asynchronous pulse itself, so the synchronizer structure, judged by the crossings check, is what covers it.
    * - P3
      - A push to a full queue had no outcome: waiting locks the ring out (the arm that would free a slot is refused), not waiting overwrites an unplayed segment.
      - moderate

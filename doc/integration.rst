@@ -8,13 +8,11 @@ The figures that the next layout run will change stand in one table at the end (
 Outline and pins
 ----------------
 
-The committed outline (``flow/common/outline.mk``) gives a partition of 787.2 x 1,753.92 um and a band of 200.34 um.
-We derive the die from it as the file does.
-Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 787.2 = 3,249.6 um.
-The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,753.92 + 15.12 + 200.34 + 18.9 = 2,010.96 um.
-The die is therefore 3,249.6 x 2,010.96 um (6.53 mm2, 1.62:1).
-Partitions 0 to 3 have their lower left corners at x = 20.16, 827.52, 1,634.88 and 2,442.24 um and y = 22.68 um, and the band runs from y = 1,791.72 to 1,992.06 um.
-These are the committed outline's figures, to be measured in the next layout run.
+The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 264.6 um.
+Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 806.4 = 3,326.4 um.
+The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 = 2,033.64 um.
+The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of run R12.
+Partitions 0 to 3 have their lower left corners at x = 20.16, 846.72, 1,673.28 and 2,499.84 um and y = 22.68 um, and the band runs from y = 1,750.14 to 2,014.74 um.
 Runs R01 to R11 used 811.2 x 1,731.24 um partitions, a 302.4 um band and a 3,345.6 x 2,090.34 um die.
 
 =======  =====================================================================================  ======
@@ -130,7 +128,6 @@ Estimates
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
 - The top's tree is balanced to the insertion delay of the partition's slow view less a 0.65 ns margin (measured between estimate and extraction in run R08).
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
-- Every R11 figure belongs to the former outline, so none of them is measured on the committed one yet.
 
 Layout figures
 --------------
@@ -140,25 +137,24 @@ Slow corner and ``func`` unless noted, from the run records.
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.471 / 2.650 / 2.728 ns, skew 0.257 ns                      R11
-``clk`` pin to the queue SRAM clock pins                            1.736 ns, 0.915 ns ahead of the top's registers              R11
-``clk`` pin to the partitions' ``clk`` pins (clock-tree estimate)   1.347 ns                                                     R11
-partition ``clk`` pin to its registers (min / mean / max)           1.659 / 1.929 / 2.359 ns, skew 0.700 ns                      R11
-partition ``clk`` pin to the ring SRAM clock pins                   1.192 ns, 0.737 ns ahead of the partition's registers        R11
-partition boundary registers against the top's at their ports       0.026 to 0.166 ns later                                      R11
-``ring_clk`` pin to its registers                                   not given in the run's record                                R11
-port-register skew, partition (at most 0.5 ns)                      0.413 ns                                                     R11
-clock-pin slew at typical (at most 150 ps)                          partition 214.7 ps at 2 registers (miss), top passes         R11
-setup WNS, partition                                                +0.400 ns                                                    R11
-setup WNS, top on the partition's views                             -0.328 ns (miss)                                             R11
-setup WNS, flat                                                     -0.537 ns (miss)                                             R11
-hold WNS, partition                                                 +0.023 ns                                                    R11
-hold WNS, top on the partition's views                              +0.053 ns                                                    R11
-hold WNS, flat                                                      +0.165 ns slow, -0.013 ns fast (miss)                        R11
-setup WNS in ``shift``, flat                                        +17.539 ns slow, +22.104 ns fast                             R11
-static IR drop, partition (at most 1.5%)                            VDD 0.072%, VSS 0.089%                                       R11
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.078%, VSS 0.100%                                       R11
-static IR drop, both levels (at most 3%)                            VDD 0.150%, VSS 0.189%                                       R11
+``clk`` pin to the top's registers (min / mean / max)               2.587 / 2.734 / 2.805 ns, skew 0.218 ns                      R12
+``clk`` pin to the queue SRAM clock pins                            2.829 ns, 0.095 ns after the top's registers (miss)          R12
+``clk`` pin to the partitions' ``clk`` pins                         0.910 to 1.001 ns (mean of each partition's entry)            R12
+partition ``clk`` pin to its registers (min / mean / max)           1.743 / 1.972 / 2.564 ns, skew 0.822 ns                      R12
+partition ``clk`` pin to the ring SRAM clock pins                   1.106 ns, 0.865 ns ahead of the partition's registers        R12
+partition boundary registers against the top's at their ports       0.000 to 0.147 ns later                                      R12
+``ring_clk`` pin to its registers (min / mean / max)                0.949 / 0.983 / 1.107 ns                                     R12
+port-register skew, partition (at most 0.5 ns)                      0.566 ns (miss)                                              R12
+clock-pin slew at typical (at most 150 ps)                          partition 357.3 ps at 3 registers (miss), top 65.6 ps        R12
+setup WNS, partition                                                -0.015 ns (miss)                                             R12
+setup WNS, top on the partition's views                             -0.249 ns (miss)                                             R12
+setup WNS, flat                                                     -0.614 ns (miss)                                             R12
+hold WNS, partition                                                 +0.040 ns                                                    R12
+hold WNS, top on the partition's views                              -0.305 ns slow, +0.010 ns fast (miss)                        R12
+hold WNS, flat                                                      -0.353 ns slow, -0.022 ns fast (miss)                        R12
+setup WNS in ``shift``, flat                                        +17.484 ns slow, +22.092 ns fast                             R12
+static IR drop, partition (at most 1.5%)                            VDD 0.078%, VSS 0.074%                                       R12
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.094%, VSS 0.129%                                       R12
 ==================================================================  ===========================================================  =====
 
 Open items
@@ -167,14 +163,11 @@ Open items
 Nothing is signed off.
 These items stand open, as the README lists them, with their figures in ``signoff/pending`` and the table above.
 
-- Setup at the top and across the hierarchy misses in the beam unit, whose cells the placer spreads along 2.7 mm of the band (run R11). A region that the band can route is the next floorplan work.
-- At the top, 43 nets are over 300 fF at the slow corner, the worst on the through bus's first stage at 345 fF (run R11).
-- In the partition, 2 read-data nets exceed the antenna ratio, 6 SRAM address inputs their slew limit, 1 net 300 fF, and 2 south-band input registers the clock-pin slew (run R11).
-- Flat hold misses at the fast corner on 12 endpoints, partly across the partition boundary (run R11).
-- The top's GDS has 2 Metal2 spacing markers (M2.b) where top wires meet the north pins of ``u_channel0`` and ``u_channel3`` (run R11). Their cause is not traced yet.
-- Run R11's GDS carries fill on TopMetal2 at both levels and on TopMetal1 in the partition, so it must not go under the chip's grid. The flow now fills only the layers that each level may draw, and no layout has been built with it yet.
-- The band of run R11 was larger than its logic needed (30.5% of its free area against 50%). The committed outline's band of 200.34 um answers this and is not built yet.
+- Setup at the top misses in the beam unit's 20 x 9 bit multiply, and across the hierarchy on 81 endpoints (run R12).
+- Hold at the top misses at the east queue macro's read address, because the queue macros' early clock branch arrives after the registers since the macros moved to the band's west end (run R12).
+- In the partition, setup misses by 15 ps on one read-data path, 2 nets that the ECO rebuilt exceed the antenna ratio, the port-register skew is 0.566 ns and 3 clock pins see 357 ps of slew at typical (run R12).
+- At the top, 3 nets exceed the antenna ratio and 1 net 300 fF (run R12).
+- Run R12's GDS carries fill on TopMetal2 at both levels and on TopMetal1 in the partition, drawn by the ECO rounds, so it must not go under the chip's grid. The ECO now fills only the layers that each level may draw, and no layout has been built with it yet.
+- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 35.5% of its rows against 50% and the die is 6.76 mm2 against 6.6 mm2 (run R12).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- Three mutants survive that no test within the specification can catch (``doc/verification.rst``).
-- The locked cell count of 36,000 per partition is about twice the requirements' estimate of 18,000, and the design has 25,270 logic cells per partition (run R01).
-- The hand-off holds no abstract or timing view of ``iguazu_ttd`` itself (``mk/handoff.mk`` writes LEF and Liberty views of the partition only), so the chip reads the top's GDS, netlist, SPEF and SDC.
+- The hand-off views have been written from run R11's layouts, not yet from run R12's.

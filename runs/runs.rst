@@ -42,4 +42,16 @@ R11    ttd_channel  8, 811.2 x 1,731.24       global route    -0.02     -0.03   
 R11    ttd_channel  8, 811.2 x 1,731.24       sign-off        +0.40     0.00       +0.023     --        --     no ECO round; electrical, clocks (clock slew), antenna open
 R11    iguazu_ttd   8, 3,345.6 x 2,090.34     global route    -0.29     -0.48      --         0         --     fitted wire RC; 6 port buffers before routing
 R11    iguazu_ttd   8, 3,345.6 x 2,090.34     sign-off        -0.33     -1.17      +0.053     --        2      repeated whole run OPEN; drc: 2 M2.b at partition pins; flat: -0.54 setup, -0.013 hold
+R12    ttd_channel  8, 787.2 x 1,753.92       global route    --        --         --         2,061     --     50.4 um strips, half of Metal2 to global routing; 51.9% of free area
+R12    ttd_channel  8, 787.2 x 1,753.92       global route    -0.04     --         --         0         --     80% of Metal2 to global routing
+R12    ttd_channel  8, 787.2 x 1,753.92       sign-off        -0.76     -15.22     --         --        --     after one ECO round (timing checks); detailed route started at 11,258 violations
+R12    ttd_channel  8, 787.2 x 1,753.92       sign-off        -1.15     -26.72     --         --        --     after two ECO rounds with one-drive buffers (timing checks)
+R12    iguazu_ttd   8, 3,249.6 x 2,010.96     global route    --        --         --         12,885    --     53-row band, queue macros at the west end (trial views); not converged
+R12    iguazu_ttd   8, 3,249.6 x 2,010.96     resized place   -22.4     --         --         --        --     53-row band, queue macros at both ends (trial views)
+R12    iguazu_ttd   8, 3,249.6 x 2,029.86     global route    --        --         --         6,387     --     58-row band, queue macros at the west end (trial views); not converged
+R12    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    +0.01     0.00       +0.05      0         --     70-row band, queue macros at the west end (trial views)
+R12    ttd_channel  8, 806.4 x 1,712.34       global route    -0.07     --         --         0         --     60 um strips; 51.9% of free area
+R12    ttd_channel  8, 806.4 x 1,712.34       sign-off        -0.02     -0.02      +0.040     --        --     two ECO rounds; antenna, clocks (port skew, clock slew) open
+R12    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    -0.06     -0.10      +0.07      0         --     70-row band on the partition's views; 577 hold buffers
+R12    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        -0.25     -0.79      -0.305     --        0      one ECO round; flat: -0.61 setup, -0.35 hold; 35.5% of rows
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

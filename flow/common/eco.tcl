@@ -58,13 +58,60 @@ if {[info exists ::env(GLOBAL_ROUTE_CAPACITY_TCL)]} {
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 
+# DRIVERS OF NETS OVER THEIR LIMITS
+# repair_design judges the nets that it changes by their placement estimate,
+# which takes a net across the partition's bank column straight over the
+# macros rather than through a side strip, so a net that the extraction
+# shows over its slew or capacitance limit can keep its driver: the
+# partition's second round of run R12 changed nothing on 12 SRAM inputs at up
+# to 0.694 ns against 0.595 ns. The driver of each such net becomes the
+# strongest cell of its kind, judged on the extraction before any repair
+# (after it, the top's round of run R12 found none left to upsize).
+with_output_to_variable violators {
+  report_check_types -max_slew -max_capacitance -violators
+}
+proc is_dont_use {name} {
+  foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}] {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set upsized 0
+set drivers [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$other getInst] }
+  }
+}
+dict for {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
+  set strongest $size
+  foreach cell [get_lib_cells */${kind}_*] {
+    if {[regexp "^${kind}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $strongest && ![is_dont_use [get_name $cell]]} {
+      set strongest $other
+    }
+  }
+  if {$strongest == $size} continue
+  replace_cell $name ${kind}_$strongest
+  puts "ECO: $name from $master to ${kind}_$strongest"
+  incr upsized
+}
+
 # ELECTRICAL REPAIR
 # The repair sizes the buffers it adds by their nets' placement estimates,
 # which take a net across the partition's bank column straight over the
 # macros; its one- and two-drive buffers then drove up to 256 fF of routed
-# wire in run R12. It uses none weaker than sg13g2_buf_4.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# wire in run R12. It uses none weaker than sg13g2_buf_4, and no delay cell:
+# with the weak buffers barred it split the partition's fan-outs with
+# sg13g2_dlygate4sd cells, which put 1.5 ns on a read-data path (run R12).
+# The delay cells come back for the hold repair below.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {sg13g2_dlygate*}
 
 # LONG DATA WIRES
 # The repair above judges a wire by its placement estimate. A net that
@@ -206,48 +253,6 @@ foreach net [$block getNets] {
     puts [format "ECO: clock buffer on %s for %d loads at %s um, slew %.3f ns" [$net getName] [llength $group] $location $worst]
     incr clock_buffers
   }
-}
-
-# DRIVERS OF NETS OVER THEIR LIMITS
-# repair_design judges the nets that it changes by their placement estimate,
-# which takes a net across the partition's bank column straight over the
-# macros rather than through a side strip, so a net that the extraction
-# shows over its slew or capacitance limit can keep its driver: the
-# partition's second round of run R12 changed nothing on 12 SRAM inputs at up
-# to 0.694 ns against 0.595 ns. The driver of each such net becomes the
-# strongest cell of its kind.
-with_output_to_variable violators {
-  report_check_types -max_slew -max_capacitance -violators
-}
-proc is_dont_use {name} {
-  foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}] {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
-set upsized 0
-set drivers [dict create]
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$other getInst] }
-  }
-}
-dict for {name inst} $drivers {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
-  set strongest $size
-  foreach cell [get_lib_cells */${kind}_*] {
-    if {[regexp "^${kind}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $strongest && ![is_dont_use [get_name $cell]]} {
-      set strongest $other
-    }
-  }
-  if {$strongest == $size} continue
-  replace_cell $name ${kind}_$strongest
-  puts "ECO: $name from $master to ${kind}_$strongest"
-  incr upsized
 }
 
 # TIMING REPAIR
