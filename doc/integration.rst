@@ -170,4 +170,4 @@ These items stand open, as the README lists them, with their figures in ``signof
 - Run R12's GDS carries fill on TopMetal2 at both levels and on TopMetal1 in the partition, drawn by the ECO rounds, so it must not go under the chip's grid. The ECO now fills only the layers that each level may draw, and no layout has been built with it yet.
 - The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 35.5% of its rows against 50% and the die is 6.76 mm2 against 6.6 mm2 (run R12).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- The hand-off views have been written from run R11's layouts, not yet from run R12's.
+- The hand-off views of run R12 (``make handoff-views``) carry its fill on TopMetal2, so the top's LEF obstructs TopMetal2 wherever that fill lies.

@@ -159,4 +159,5 @@ partition SRAM lead                     0.737 ns             0.865 ns
 queue SRAM lead                         0.915 ns             -0.095 ns
 ======================================  ===================  ===================
 
-Not run on run R12's layouts: ``make handoff-views`` (it ran on run R11's), and a repeat of either whole sign-off run with its final pending list.
+``make handoff-views`` then wrote every view of both levels from run R12's layouts in 3 min 13 s; the top's LEF obstructs TopMetal2 wherever the fill above lies.
+Not run: a repeat of either whole sign-off run with its final pending list.

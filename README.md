@@ -48,7 +48,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copy of the app
 - In the partition: setup -0.015 ns on one path whose fan-out the ECO split with delay cells (the ECO now bars them, not yet built), 2 antenna faults on nets the ECO rebuilt, port-register skew 0.566 ns and 357 ps of clock slew at 3 read-data registers.
 - At the top: 3 antenna faults on Metal3 and 1 net at 301.4 fF.
 - Fill on TopMetal1 and TopMetal2 drawn by the ECO rounds with the platform's rules (fixed in the flow after the run, not yet built).
-- Run R12 is not a clean-checkout run, its two whole sign-off runs were not repeated with their final pending lists, and release 1.0 has not been made. The hand-off views were written from run R11's layouts only.
+- Run R12 is not a clean-checkout run, its two whole sign-off runs were not repeated with their final pending lists, and release 1.0 has not been made. The hand-off views of run R12 come from that build, not from a clean checkout.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
 - The locked cell counts (36,000 per partition) are about twice the requirements' estimate of 18,000; the design at `FRAC_BITS` 8 has 25,270 logic cells per partition.
@@ -62,7 +62,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
 - `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: two in the partition, one at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
-- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It has been run on run R11's layouts, not on run R12's.
+- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran on run R12's layouts in 3 minutes; there the top's LEF obstructs TopMetal2 wherever run R12's fill lies on it.
 
 | view | file | written by |
 |---|---|---|
