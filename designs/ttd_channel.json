@@ -33,6 +33,7 @@
       "rtl/ttd_thru_stage.sv",
       "rtl/ttd_band.sv",
       "rtl/ttd_time_base.sv",
+      "rtl/ttd_gain_copy.sv",
       "rtl/ttd_beam.sv",
       "rtl/ttd_queue.sv",
       "rtl/ttd_core_regs.sv",

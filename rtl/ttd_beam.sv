@@ -14,17 +14,6 @@ module ttd_beam (
   logic valid_partial;
   logic valid_product;
   logic valid_round;
-  logic [15:0] applied_gain;
-
-  // APPLIED GAIN
-  // A copy of the time base's applied gain, loaded by the same pulse, so that
-  // the gain's fan-out into the multipliers starts beside them.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
-      applied_gain <= '0;
-    else if (apply)
-      applied_gain <= gain;
-  end
 
   // VALID PIPELINE
   always_ff @(posedge clk or negedge reset_n) begin
@@ -55,6 +44,20 @@ module ttd_beam (
     logic               overflow;
     logic [15:0]        saturated;
     logic [15:0]        beam_word;
+    logic [15:0]        applied_gain;
+
+    // APPLIED GAIN
+    // Each component has its own copy of the time base's applied gain,
+    // loaded by the same pulse, so that the gain's fan-out into the
+    // multipliers starts beside each of them. The copies are separate
+    // instances, which synthesis keeps apart.
+    ttd_gain_copy u_gain (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .gain         (gain),
+      .apply        (apply),
+      .applied_gain (applied_gain)
+    );
 
     for (genvar channel = 0; channel < 4; channel++) begin : g_term
       assign term[channel] = sample_valid[channel] ? sample_data[channel][18*component +: 18] : '0;

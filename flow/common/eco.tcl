@@ -328,7 +328,11 @@ detailed_route {*}$route_args
 # Antenna repair reroutes its diodes' nets incrementally on the same grid,
 # so it is allowed that congestion too: without it, the detailed route that
 # followed stopped with DRT-0352 (guides congested) in the top's trial.
-if {[check_antennas]} {
+# One round of repair left two nets over the ratio in run R12's partition,
+# since the detailed route after it moved their wires again: repair and
+# route again, up to four rounds, until the check finds no net.
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+  puts "ECO: antenna repair round $round"
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }

@@ -2,10 +2,16 @@
 # Every SRAM is clocked MACRO_CLOCK_LEAD ahead of the register tree's mean at
 # the slow corner. The branch is sized on placement parasitics, so it aims
 # MACRO_CLOCK_LEAD_MARGIN further ahead where the extracted layout has
-# shown the lead to fall short. The branch starts at the clock port: a root buffer beside
-# the port, delay cells behind it, a trunk buffer at the centre of the SRAMs
-# and one leaf buffer at each SRAM's clock pins. Delay cells are added until
-# the slowest SRAM pin comes within 0.1 ns of its target.
+# shown the lead to fall short. The branch starts at the clock port: delay
+# cells beside the port, a root buffer after them, a trunk buffer at the
+# centre of the SRAMs and one leaf buffer at each SRAM's clock pins. Delay
+# cells are added until the slowest SRAM pin comes within 0.1 ns of its
+# target. They stand ahead of the root buffer, so that the wire from the
+# port to the SRAMs is always driven by the root's buf_16: run R12 put them
+# after it, and at the top, whose queue SRAMs lie 1 mm from the clock port,
+# the last delay cell drove that wire; the extracted branch then came out
+# 0.9 ns later than its placement estimate, and the SRAMs were clocked after
+# the registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -104,11 +110,11 @@ while {$arrival < $target - 0.1} {
   set delay [new_cell $master macro_clock_delay$delays]
   place_at $delay [[$root getBBox] xMin] [expr {[[$root getBBox] yMin] - (1 + $delays % 4) * 3.78 * $dbu}]
   set delay_net [new_net macro_clock_delay${delays}_net]
-  set after [[$root findITerm X] getNet]
-  [$root findITerm X] disconnect
-  [$root findITerm X] connect $delay_net
-  [$delay findITerm A] connect $delay_net
-  [$delay findITerm X] connect $after
+  set before [[$root findITerm A] getNet]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $delay_net
+  [$delay findITerm X] connect $delay_net
+  [$delay findITerm A] connect $before
   incr delays
   estimate_parasitics -placement
   set arrival [latest_macro_arrival]

@@ -4,6 +4,11 @@
 if {[info exists ::env(PARTITION_MASTER)]} {
   source $::env(FLOW_COMMON)/partition_clock.tcl
 }
+# Where cells stand in bands between macros, the tree's long wires across
+# them are repaired first (clock_reach.tcl).
+if {[info exists ::env(CLOCK_REACH)]} {
+  source $::env(FLOW_COMMON)/clock_reach.tcl
+}
 source $::env(FLOW_COMMON)/macro_clock.tcl
 
 # CONSTRAINTS AFTER THE TREE

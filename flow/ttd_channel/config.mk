@@ -34,8 +34,15 @@ export PLACE_DENSITY = 0.68
 
 # CLOCK TREE
 # The SRAMs' lead read 0.53 ns on run R07's extracted layout, where the
-# placement estimate that sized the branch read 0.83 ns.
-export MACRO_CLOCK_LEAD_MARGIN = 0.3
+# placement estimate that sized the branch read 0.83 ns; there the last delay
+# cell drove the long wire to the SRAMs, which the root buffer now drives, so
+# the margin is cut from 0.3 to 0.1 ns (run R12 measured 0.865 ns with 0.3).
+export MACRO_CLOCK_LEAD_MARGIN = 0.1
+# The bands between the bank pairs: clock_reach.tcl repeats the tree's wires
+# that reach registers more than 150 um away and moves up the tree the
+# branches whose registers come more than 0.3 ns after the mean at slow.
+export CLOCK_REACH = 150
+export CLOCK_LATE_NS = 0.3
 
 # SCAN
 export SCAN_PLAN = clk 0 1 2 3

@@ -1,0 +1,162 @@
+# CLOCK REACH
+# In the partition, cells stand only in bands between pairs of banks, so the
+# tree builder's buffers in one band drive registers and leaf buffers in
+# another band across a pair of banks, 440 um away. Run R12's partition had
+# 357 ps of clock slew at three registers in the middle band, driven from the
+# north band, and its south band's port registers came 0.57 ns after the
+# register mean at the slow corner, behind two such wires. Two repairs follow
+# the tree, before the SRAM branch takes its lead from the register mean:
+#  1. Registers that lie more than CLOCK_REACH um above or below the buffer
+#     that drives them get a buf_16 at their centre, which drives them from
+#     their own band.
+#  2. A tree buffer whose registers all arrive more than CLOCK_LATE_NS after
+#     the register mean at the slow corner is moved up the tree, one level at
+#     a time (its input joins its driver's input net), while that holds and
+#     while its driver is a tree buffer and the net that it joins stays
+#     within the Liberty fanout limit of 8. Only the topmost late buffers move
+#     in each pass.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_REACH) * $dbu}]
+set late $::env(CLOCK_LATE_NS)
+
+proc clock_reach_is_tree_buffer {inst} {
+  if {$inst eq "NULL"} { return 0 }
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} { return 0 }
+  set out [$inst findITerm X]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} { return 0 }
+  return [expr {[[$out getNet] getSigType] eq "CLOCK"}]
+}
+
+proc clock_reach_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_reach_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_reach_is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+    && ![clock_reach_is_tree_buffer [$iterm getInst]]}]
+}
+
+# 1. REPEATERS
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [clock_reach_driver $net]
+  if {$driver eq "NULL" || ![clock_reach_is_tree_buffer [$driver getInst]]} continue
+  lassign [clock_reach_center $driver] dx dy
+  set far_below {}
+  set far_above {}
+  foreach iterm [$net getITerms] {
+    if {![clock_reach_is_register_clock $iterm]} continue
+    lassign [clock_reach_center $iterm] x y
+    if {$y < $dy - $reach} { lappend far_below $iterm }
+    if {$y > $dy + $reach} { lappend far_above $iterm }
+  }
+  foreach {side far} [list below $far_below above $far_above] {
+    if {![llength $far]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [clock_reach_center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clock_reach_buffer$repeaters
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    puts [format "Clock reach: %s drives %d registers %s %s" $name [llength $far] $side [[$driver getInst] getName]]
+    incr repeaters
+  }
+}
+puts "Clock reach: $repeaters repeaters"
+
+# 2. LATE BRANCHES
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+# The registers under a tree buffer, as OpenSTA pin names.
+proc clock_reach_registers {inst} {
+  set found {}
+  set queue [list [[$inst findITerm X] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[clock_reach_is_tree_buffer $sink]} {
+        lappend queue [[$sink findITerm X] getNet]
+      } elseif {[clock_reach_is_register_clock $iterm]} {
+        lappend found "[$sink getName]/CLK"
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_reach_earliest {pins} {
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $earliest
+}
+
+set moves 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $::env(EARLY_CLOCK_NAME) slow]
+  set late_buffers {}
+  foreach inst [$block getInsts] {
+    if {![clock_reach_is_tree_buffer $inst]} continue
+    set registers [clock_reach_registers $inst]
+    if {![llength $registers]} continue
+    set earliest [clock_reach_earliest $registers]
+    if {$earliest > $mean + $late} {
+      dict set late_buffers [$inst getName] $earliest
+    }
+  }
+  set moved 0
+  dict for {name earliest} $late_buffers {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set driver [clock_reach_driver $input_net]
+    if {$driver eq "NULL"} continue
+    set parent [$driver getInst]
+    # Only the topmost late buffer of a branch moves in a pass.
+    if {[dict exists $late_buffers [$parent getName]] || ![clock_reach_is_tree_buffer $parent]} continue
+    set parent_input [[$parent findITerm A] getNet]
+    set grand_driver [clock_reach_driver $parent_input]
+    if {$grand_driver eq "NULL" || ![clock_reach_is_tree_buffer [$grand_driver getInst]]} continue
+    if {[llength [$parent_input getITerms]] - 1 >= 8} continue
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $parent_input
+    puts [format "Clock reach: %s (registers from %.3f ns, mean %.3f ns) moves from %s to %s" \
+      $name $earliest $mean [$parent getName] [[$grand_driver getInst] getName]]
+    incr moved
+    incr moves
+  }
+  if {!$moved} break
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival $::env(EARLY_CLOCK_NAME) slow]
+puts [format "Clock reach: %d moves; register mean %.3f ns at the slow corner" $moves $mean]
