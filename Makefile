@@ -23,7 +23,8 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
   $(sort $(wildcard flow/$(1)/*.tcl))
 place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
   flow/common/check_legal.tcl
-cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/partition_clock.tcl
+cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_reach.tcl flow/common/macro_clock.tcl \
+  flow/common/partition_clock.tcl
 route_inputs = flow/common/pre_global_route.tcl flow/common/port_buffers.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 # Two makes can read one level's stamps at once (`make signoff` builds the top
