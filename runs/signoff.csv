@@ -1,34 +1,1 @@
 name,figure,value
-iguazu_ttd,bench_beam_samples_per_clock,2
-iguazu_ttd,bench_latency_cycles,18
-iguazu_ttd,bench_steady_end_ns,46293
-iguazu_ttd,bench_steady_start_ns,18991
-iguazu_ttd,cell_area_um2,357689
-iguazu_ttd,core_area_um2,6.76275e+06
-iguazu_ttd,die_area_um2,6.7647e+06
-iguazu_ttd,excepted_endpoints,4690
-iguazu_ttd,exceptions,8
-iguazu_ttd,hold_slack_ns,-0.305371
-iguazu_ttd,max_delays_ns,58.695
-iguazu_ttd,period_ns,8.695
-iguazu_ttd,power_mw,292.374
-iguazu_ttd,setup_slack_ns,-0.248694
-iguazu_ttd,synth_cells,15605
-iguazu_ttd,timed_endpoints,16240
-iguazu_ttd,wire_length_um,1.98146e+06
-ttd_channel,bench_beam_samples_per_clock,2
-ttd_channel,bench_latency_cycles,18
-ttd_channel,bench_steady_end_ns,46293
-ttd_channel,bench_steady_start_ns,18991
-ttd_channel,cell_area_um2,433966
-ttd_channel,core_area_um2,1.37919e+06
-ttd_channel,die_area_um2,1.38083e+06
-ttd_channel,excepted_endpoints,0
-ttd_channel,exceptions,2
-ttd_channel,hold_slack_ns,0.040182
-ttd_channel,period_ns,8.695
-ttd_channel,power_mw,62.7279
-ttd_channel,setup_slack_ns,-0.015486
-ttd_channel,synth_cells,32092
-ttd_channel,timed_endpoints,10592
-ttd_channel,wire_length_um,1.26003e+06
