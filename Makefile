@@ -144,8 +144,10 @@ abstract-ttd_channel: finish-ttd_channel
 # straight over the macros rather than through a side strip, and sign-off
 # then read -0.761 ns of setup and 12 SRAM inputs over their slew limit on
 # its result (run R12's first round). The second round repairs them on
-# their extraction.
-ECO_ROUNDS_ttd_channel := 2
+# their extraction. Run R13's second round left one SRAM input 3 ps over its
+# slew limit, which its own extraction showed only afterwards, so a third
+# round repairs the second's.
+ECO_ROUNDS_ttd_channel := 3
 ECO_ROUNDS_iguazu_ttd := 1
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0
@@ -251,6 +253,9 @@ picture: finish-iguazu_ttd
 # each step's verdict and the target fails if any step failed. A signoff run
 # that ends OPEN has every miss in signoff/pending and counts as run, not as
 # signed off.
+# SIGNOFF_FLAGS goes to both levels' runs, SIGNOFF_FLAGS_LEVEL to one level's
+# (a release run, --release, compares with the figures that a run with
+# --record wrote to runs/signoff.csv).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := flat-timing flat-timing-broken \
@@ -277,7 +282,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \
 	  if (gb < $(SIGNOFF_MEMORY_GB_$*)) { printf "FAIL $*: memory and swap %.0f GB, under the %d GB its sign-off needs\n", gb, $(SIGNOFF_MEMORY_GB_$*); exit 1 } }' /proc/meminfo
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
 	@tail -n 1 $(SIGNOFF_LOGS)/$*.log | grep -E '^SIGNOFF (PASS|OPEN)( |$$)'
 
 # The partition's sign-off runs beside the top's build, which needs only the

@@ -350,6 +350,15 @@ The project's skew script measures the offset at each corner.
 On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead fell short of the plan.
 The partition's branch now aims 0.3 ns further ahead; with a clock buffer every 200 um its registers moved earlier too, and the lead read 0.82 ns in the partition and 0.99 ns at the queue macros (run R09).
 
+The branch's delay cells stand ahead of its root buffer, beside the clock port, so that the root's ``sg13g2_buf_16`` drives the wire to the SRAMs.
+In run R12 they stood after it, and the queue macros, moved to the band's west end 1 mm from the port, were clocked 0.10 ns after the top's registers: the last delay cell drove that wire, and the extracted branch came out 0.9 ns later than its placement estimate.
+
+Inside a partition the cells stand only in the three bands, so the tree builder's buffers in one band drive registers and leaf buffers in another across a pair of banks, 440 um away.
+In run R12 that gave 357 ps of clock slew at three middle-band registers, and the south band's port registers came 0.57 ns after the register mean at the slow corner, over the 0.5 ns port-register limit.
+After the tree, the partition puts a ``sg13g2_buf_16`` beside each group of registers that lies more than 150 um above or below its driver, and moves each tree buffer whose registers arrive on average more than 0.2 ns after the mean one level up the tree at a time, where the net that it joins stays within the fanout limit of 8 and its input wire grows by at most 150 um (``flow/common/clock_reach.tcl``).
+Run R13 built a first version, which moved only buffers whose registers were all late: it cleared the clock slew (the partition's ``clocks`` slew items passed) but moved the south band's leaf buffers off their repeater in the middle band onto a buffer in the north band, which then drove 1 mm of wire across two bank pairs, and the port registers came 0.65 ns after the mean.
+On run R12's tree the present version takes the port registers' largest offset from the mean, by global routing's estimate, from 0.59 to 0.38 ns (sign-off had read 0.57 ns on that tree), and the largest clock slew at slow from 0.46 to 0.19 ns.
+
 The tree builder balances the top's registers against the partitions' clock pins by a chain of delay buffers ahead of the register tree, sized from the partition view's insertion delay.
 In run R08 that put the top's registers 0.9 to 1.0 ns after the partitions' boundary registers, which flat timing showed as hold misses across the boundary.
 After the tree, the top now removes buffers from that chain until its registers meet the partitions' clock arrival (the latest clock pin plus the view's latest register), less the margin that run R08 measured between placement estimates and extraction (0.65 ns; ``flow/common/partition_clock.tcl``).

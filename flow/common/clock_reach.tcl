@@ -9,12 +9,19 @@
 #  1. Registers that lie more than CLOCK_REACH um above or below the buffer
 #     that drives them get a buf_16 at their centre, which drives them from
 #     their own band.
-#  2. A tree buffer whose registers all arrive more than CLOCK_LATE_NS after
-#     the register mean at the slow corner is moved up the tree, one level at
-#     a time (its input joins its driver's input net), while that holds and
-#     while its driver is a tree buffer and the net that it joins stays
-#     within the Liberty fanout limit of 8. Only the topmost late buffers move
-#     in each pass.
+#  2. A tree buffer whose registers arrive on average more than
+#     CLOCK_LATE_NS after the register mean at the slow corner is moved up
+#     the tree, one level at a time (its input joins its driver's input net),
+#     while that holds, while its driver is a tree buffer, while the net that
+#     it joins stays within the Liberty fanout limit of 8, and where its new
+#     driver lies no more than CLOCK_REACH um further from it than its old
+#     one. Only the topmost late buffers move in each pass.
+#     Run R13 moved buffers whose registers were all late, and took leaf
+#     buffers in the south band off their repeater in the middle band onto a
+#     buffer in the north band: that buffer then drove 1 mm of wire across two
+#     bank pairs, and the south band's port registers came 0.65 ns after the
+#     mean on the routed layout. The repeater itself now moves instead, since
+#     its registers are late on average, and no move lengthens a wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(CLOCK_REACH) * $dbu}]
@@ -113,12 +120,18 @@ proc clock_reach_registers {inst} {
   return $found
 }
 
-proc clock_reach_earliest {pins} {
-  set earliest 1e9
+proc clock_reach_mean {pins} {
+  set sum 0.0
   foreach pin $pins {
-    set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
   }
-  return $earliest
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_reach_distance {a b} {
+  lassign [clock_reach_center $a] ax ay
+  lassign [clock_reach_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 set moves 0
@@ -130,28 +143,49 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {![clock_reach_is_tree_buffer $inst]} continue
     set registers [clock_reach_registers $inst]
     if {![llength $registers]} continue
-    set earliest [clock_reach_earliest $registers]
-    if {$earliest > $mean + $late} {
-      dict set late_buffers [$inst getName] $earliest
+    set branch_mean [clock_reach_mean $registers]
+    if {$branch_mean > $mean + $late} {
+      dict set late_buffers [$inst getName] $branch_mean
     }
   }
-  set moved 0
-  dict for {name earliest} $late_buffers {
+  # The late buffers that may move: a tree buffer drives them, another tree
+  # buffer drives that one, the net they would join has room, and their
+  # input wire grows by no more than the reach.
+  set movable [dict create]
+  dict for {name branch_mean} $late_buffers {
     set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set driver [clock_reach_driver $input_net]
-    if {$driver eq "NULL"} continue
-    set parent [$driver getInst]
-    # Only the topmost late buffer of a branch moves in a pass.
-    if {[dict exists $late_buffers [$parent getName]] || ![clock_reach_is_tree_buffer $parent]} continue
-    set parent_input [[$parent findITerm A] getNet]
+    set input [$inst findITerm A]
+    set driver [clock_reach_driver [$input getNet]]
+    if {$driver eq "NULL" || ![clock_reach_is_tree_buffer [$driver getInst]]} continue
+    set parent_input [[[$driver getInst] findITerm A] getNet]
     set grand_driver [clock_reach_driver $parent_input]
     if {$grand_driver eq "NULL" || ![clock_reach_is_tree_buffer [$grand_driver getInst]]} continue
     if {[llength [$parent_input getITerms]] - 1 >= 8} continue
+    if {[clock_reach_distance $grand_driver $input] > [clock_reach_distance $driver $input] + $reach} continue
+    dict set movable $name [list $branch_mean $parent_input [[$driver getInst] getName] [[$grand_driver getInst] getName]]
+  }
+  # Only the topmost movable buffer of a branch moves in a pass.
+  set moved 0
+  dict for {name entry} $movable {
+    lassign $entry branch_mean parent_input parent_name grand_name
+    set ancestor [$block findInst $parent_name]
+    set covered 0
+    while {[clock_reach_is_tree_buffer $ancestor]} {
+      if {[dict exists $movable [$ancestor getName]]} {
+        set covered 1
+        break
+      }
+      set up [clock_reach_driver [[$ancestor findITerm A] getNet]]
+      if {$up eq "NULL"} break
+      set ancestor [$up getInst]
+    }
+    if {$covered} continue
+    if {[llength [$parent_input getITerms]] - 1 >= 8} continue
+    set inst [$block findInst $name]
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $parent_input
-    puts [format "Clock reach: %s (registers from %.3f ns, mean %.3f ns) moves from %s to %s" \
-      $name $earliest $mean [$parent getName] [[$grand_driver getInst] getName]]
+    puts [format "Clock reach: %s (its registers' mean %.3f ns, all registers' %.3f ns) moves from %s to %s" \
+      $name $branch_mean $mean $parent_name $grand_name]
     incr moved
     incr moves
   }

@@ -330,11 +330,83 @@ detailed_route {*}$route_args
 # followed stopped with DRT-0352 (guides congested) in the top's trial.
 # One round of repair left two nets over the ratio in run R12's partition,
 # since the detailed route after it moved their wires again: repair and
-# route again, up to four rounds, until the check finds no net.
-for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+# route again, up to two rounds. In run R13's partition the first round
+# cleared five of six nets and three more cleared none, each adding a diode
+# to the same net.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   puts "ECO: antenna repair round $round"
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
+}
+
+# GATES THAT THE DIODES LEAVE
+# A diode that legalization had to move away from its gate joins the net
+# beyond the long wire, and in run R13's partition one net kept a Metal2
+# ratio of 401 (at most 200) through four rounds of diode repair in each ECO
+# round (397 in sign-off). A buf_16 beside each gate that the check still names takes the long
+# wire on an input of six times a two-input gate's area, and drives that gate
+# alone.
+proc antenna_violating_pins {report} {
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    }
+    if {$pin ne "" && [string match "*VIOLATED*" $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_diodes.log
+set antenna_pins [antenna_violating_pins $::env(REPORTS_DIR)/eco_antennas_diodes.log]
+if {[llength $antenna_pins]} {
+  global_route -start_incremental -allow_congestion -congestion_iterations 10
+  set gate_buffers {}
+  foreach name $antenna_pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: antenna report names $name, which is no instance pin"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set index [llength $gate_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_antenna_buffer$index]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block eco_antenna_net$index]
+    $iterm disconnect
+    $iterm connect $gate_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $gate_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend gate_buffers $buffer
+    puts "ECO: eco_antenna_buffer$index drives $name alone, from [$net getName]"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $gate_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  detailed_route {*}$route_args
+  puts "ECO: [llength $gate_buffers] antenna buffers"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

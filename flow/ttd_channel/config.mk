@@ -40,9 +40,13 @@ export PLACE_DENSITY = 0.68
 export MACRO_CLOCK_LEAD_MARGIN = 0.1
 # The bands between the bank pairs: clock_reach.tcl repeats the tree's wires
 # that reach registers more than 150 um away and moves up the tree the
-# branches whose registers come more than 0.3 ns after the mean at slow.
+# branches whose registers come on average more than 0.2 ns after the mean at
+# slow. Its placement estimate takes a wire straight over the banks, which
+# the router takes round them: on run R12's tree the estimate read the port
+# registers' largest offset from the mean as 0.41 ns, global routing's as
+# 0.59 ns and sign-off 0.57 ns, so the bound is 0.2 ns below the limit of 0.5.
 export CLOCK_REACH = 150
-export CLOCK_LATE_NS = 0.3
+export CLOCK_LATE_NS = 0.2
 
 # SCAN
 export SCAN_PLAN = clk 0 1 2 3
