@@ -67,6 +67,17 @@ global_route -start_incremental -allow_congestion -congestion_iterations 10
 # to 0.694 ns against 0.595 ns. The driver of each such net becomes the
 # strongest cell of its kind, judged on the extraction before any repair
 # (after it, the top's round of run R12 found none left to upsize).
+# A report names a pin as OpenSTA prints it, without the escapes that the
+# database keeps in a hierarchical cell's name (u_read_address/read_address\[32\]),
+# so the pin is found through OpenSTA: the database's own lookup found none
+# of them, and the upsizing below skipped every such driver up to run R14.
+proc eco_iterm {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO: the report names $name, which OpenSTA does not find"
+  }
+  return [sta::sta_to_db_pin $pin]
+}
 with_output_to_variable violators {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -80,7 +91,7 @@ set upsized 0
 set drivers [dict create]
 foreach line [split $violators "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set iterm [$block findITerm $name]
+  set iterm [eco_iterm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$other getInst] }
@@ -99,6 +110,31 @@ dict for {name inst} $drivers {
   replace_cell $name ${kind}_$strongest
   puts "ECO: $name from $master to ${kind}_$strongest"
   incr upsized
+}
+
+# DRIVERS STILL OVER THEIR CAPACITANCE LIMIT
+# Upsizing does not raise a register's limit: run R14's partition kept a
+# read-address register driving 340.7 fF (at most 300) through three ECO
+# rounds, and run R13's top a ring-slave register driving 308.6 fF, each
+# judged under its limit by the repair's estimate. Each driver that the
+# extraction still shows over its limit gets a sg13g2_buf_16 beside it, which
+# takes all its loads.
+with_output_to_variable violators {
+  report_check_types -max_capacitance -violators
+}
+set cap_buffers 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [eco_iterm $name]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set box [[$iterm getInst] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name eco_cap_buffer$cap_buffers -net_name eco_cap_net$cap_buffers
+  puts "ECO: eco_cap_buffer$cap_buffers takes the loads of $name"
+  incr cap_buffers
 }
 
 # ELECTRICAL REPAIR
@@ -306,7 +342,7 @@ foreach net [dict values $touched] {
     incr destroyed
   }
 }
-puts "ECO: [llength $changed] cells changed or new, $upsized drivers upsized, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
+puts "ECO: [llength $changed] cells changed or new, $upsized drivers upsized, $cap_buffers capacitance buffers, $data_buffers data buffers, $port_buffers port buffers, $clock_buffers clock buffers, wires of $destroyed nets rebuilt"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The flow's metal fill goes before detailed routing, since the router does
@@ -372,9 +408,10 @@ if {[llength $antenna_pins]} {
     set split [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
-      error "ECO: antenna report names $name, which is no instance pin"
+      set iterm [eco_iterm $name]
+    } else {
+      set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
     }
-    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
     set net [$iterm getNet]
     set box [$iterm getBBox]
     set index [llength $gate_buffers]
