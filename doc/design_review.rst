@@ -94,7 +94,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
    * - F3
      - A copy of the applied gain loaded from the time base's applied register takes the new gain one edge late, so beam word k − 12 after an epoch in cycle k comes out with the old gain; a copy built like the original may be merged with it by synthesis.
      - moderate
-     - The copy loads from the buffered ``GAIN`` with the time base's start pulse, as the original does. The two sit in separate modules of the hierarchical netlist, which keeps both (16 flops in each of ``u_time_base`` and ``u_beam`` in run R12's synthesis).
+     - The copy loads from the buffered ``GAIN`` with the time base's start pulse, as the original does. The copies sit in separate modules of the hierarchical netlist, which keeps them apart: 16 flops in each of ``u_time_base`` and ``u_beam`` in run R12's synthesis, and from run R13 on one copy for each beam component (``ttd_gain_copy``, four instances in ``u_beam``) beside the time base's.
      - Testbench (every run compares each beam word with the model, gain changes at an epoch included); ``signoff`` equivalence.
    * - F4
      - Beside the queue macros only Metal5 passes over them and Metal3 runs below and above them, about 500 to 630 tracks, against about 500 nets that must pass there, the queue's write data and addresses included.
@@ -109,6 +109,6 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
    * - F6
      - A clock buffer every 200 um cannot stand inside the 439.54 um blocked strip beside a bank pair, so the tree's buffers are legalized into the bands and move the SRAM lead.
      - minor
-     - No change: one unbuffered segment beside a bank pair drives its loads with a slew within the limit, and the skew script measures the SRAM lead on the final layout.
-     - ``make clock-report-ttd_channel`` and sign-off ``clocks`` in run R12.
+     - First no change, on the view that one unbuffered segment beside a bank pair drives its loads within the slew limit. Run R12 showed otherwise (357 ps of clock slew at three middle-band registers, port-register skew 0.566 ns), so after the tree the partition now repeats each wire that reaches registers more than 150 um away and moves late branches up the tree (``flow/common/clock_reach.tcl``, ``doc/plan.rst``, Clock plan).
+     - Sign-off ``clocks`` at the partition: failed in run R12, passed in runs R14 and R15 (clock slew 119.8 ps at typical, port-register skew 0.392 ns at slow in run R15); ``make clock-report-ttd_channel``.
 

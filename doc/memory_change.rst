@@ -52,9 +52,9 @@ read, slow (typical)        7.41 ns (4.42 ns)        6.56 ns (3.90 ns)
   In the outline of run R12 (806.4 x 1,712.34 um) they fill 43.6% of a partition.
 - Read path: the 512x32 macro reads 0.85 ns sooner than the withdrawn shape at the slow corner.
   With 5% derate and 0.26 ns of uncertainty, about 1.3 ns of the 8.695 ns period is left after the read, so only a wire follows DOUT to the window's flops.
-  Each SRAM is clocked about 0.8 ns ahead of the registers by an early branch of the tree, which measured 0.737 ns ahead in the partition and 0.915 ns at the queue macros (run R11, slow corner).
-  The partition met setup by +0.400 ns at the slow corner, the read included (run R11).
-  Still open at the banks are 6 input pins over their slew limit (worst ``u_bank0/u_macro/A_ADDR[7]``, 0.626 ns against 0.595 ns) and 2 read-data nets over the antenna ratio (run R11).
+  Each SRAM is clocked about 0.8 ns ahead of the registers by an early branch of the tree, which measured 0.737 ns ahead in the partition and 0.915 ns at the queue macros in run R11 (slow corner); run R15's figures are in ``doc/integration.rst``.
+  The partition met setup by +0.267 ns at the slow corner, the read included, and its whole sign-off run passed (run R15).
+  The banks' inputs, which run R11 left over their slew limit (6 pins, worst 0.626 ns against 0.595 ns), are within it after the ECO rounds (worst ``u_bank3/u_macro/A_DIN[15]``, 0.592 ns, run R15), and no read-data net breaks the antenna ratio.
 - Floorplan: the banks stand in one column, banks 0 and 2 in R0 with pins down and banks 1 and 3 in MX with pins up, so each pair sits back to back.
   The column splits the partition into a south band (41.58 um, input register and bank 0's access), a middle band (63.2 um, banks 1 and 2) and a north band that holds the rest (747.4 um in run R11, 728.48 um in run R12).
   About 250 bus wires run between the bands in the strips beside the column, which are placement blockages (about 63 um wide in run R11, 60 um in run R12).

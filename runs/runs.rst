@@ -54,4 +54,10 @@ R12    ttd_channel  8, 806.4 x 1,712.34       global route    -0.07     --      
 R12    ttd_channel  8, 806.4 x 1,712.34       sign-off        -0.02     -0.02      +0.040     --        --     two ECO rounds; antenna, clocks (port skew, clock slew) open
 R12    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    -0.06     -0.10      +0.07      0         --     70-row band on the partition's views; 577 hold buffers
 R12    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        -0.25     -0.79      -0.305     --        0      one ECO round; flat: -0.61 setup, -0.35 hold; 35.5% of rows
+R13    ttd_channel  8, 806.4 x 1,712.34       global route    -0.12     --         --         0         --     clean checkout; clock reach, first version
+R13    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.23     0.00       +0.038     --        0      two ECO rounds; antenna 1 net, 1 SRAM slew, port skew 0.654 ns
+R13    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    -0.03     -0.06      --         0         --     gain copies; SRAM branch root first
+R13    iguazu_ttd   8, 3,326.4 x 2,033.64     final           +0.09     0.00       +0.044     --        --     partial sign-off run: slack, clocks, antenna pass; 1 net 308.6 fF
+R14    ttd_channel  8, 806.4 x 1,712.34       global route    0.00      0.00       --         0         --     clock reach, second version
+R14    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     --        --     stopped before drc; clocks, antenna pass; 1 net 340.7 fF
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
