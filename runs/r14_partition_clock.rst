@@ -18,7 +18,8 @@ It was stopped at 17:00 UTC, when the partition's whole run had judged all but i
    ECO round 3:    no antenna net
 
    partition's whole run, as far as it went (record run):
-   PASS  antenna, clocks (port-register skew and clock slew at every corner), slack (42 of 42), crossings,
+   PASS  antenna, clocks (port-register skew and clock slew at every corner), slack (42 of 42: setup +0.272 ns
+         at slow, hold +0.037 ns at fast), crossings,
          equiv, grid, macros, parasitics, corners, placement, bench, coverage, structure, size, design, lock,
          exceptions, constrained, sdc
    FAIL  electrical: u_read_address/read_address[32] drives 340.7 fF at slow (305 fF at typical), at most 300
