@@ -3,7 +3,7 @@ Chip integration
 
 The chip places ``iguazu_ttd`` as one hard block.
 It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
-The figures that the next layout run will change stand in one table at the end (`Layout figures`_), with today's values from run R11, which was built on the former outline.
+The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R15, which built release 1.0.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 264.6 um.
 Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 806.4 = 3,326.4 um.
 The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 = 2,033.64 um.
-The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of run R12.
+The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of runs R12 to R15.
 Partitions 0 to 3 have their lower left corners at x = 20.16, 846.72, 1,673.28 and 2,499.84 um and y = 22.68 um, and the band runs from y = 1,750.14 to 2,014.74 um.
 Runs R01 to R11 used 811.2 x 1,731.24 um partitions, a 302.4 um band and a 3,345.6 x 2,090.34 um die.
 
@@ -94,11 +94,11 @@ Only ``func`` and ``shift`` are timed.
 chains                 ports                                   clock     edge            length
 =====================  ======================================  ========  ==============  ============================================
 partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
-top, 4 core chains     bits 16 to 19                           clk       west            about 549 each (2,194 clk registers, run R11)
+top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 563 flops (run R15)       
 top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
 =====================  ======================================  ========  ==============  ============================================
 
-A shift through every chain of both final netlists passed in simulation (run R11).
+A shift through every chain of both final netlists passed in simulation (runs R11 and R15).
 
 Supply
 ------
@@ -137,37 +137,33 @@ Slow corner and ``func`` unless noted, from the run records.
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.587 / 2.734 / 2.805 ns, skew 0.218 ns                      R12
-``clk`` pin to the queue SRAM clock pins                            2.829 ns, 0.095 ns after the top's registers (miss)          R12
-``clk`` pin to the partitions' ``clk`` pins                         0.910 to 1.001 ns (mean of each partition's entry)            R12
-partition ``clk`` pin to its registers (min / mean / max)           1.743 / 1.972 / 2.564 ns, skew 0.822 ns                      R12
-partition ``clk`` pin to the ring SRAM clock pins                   1.106 ns, 0.865 ns ahead of the partition's registers        R12
-partition boundary registers against the top's at their ports       0.000 to 0.147 ns later                                      R12
-``ring_clk`` pin to its registers (min / mean / max)                0.949 / 0.983 / 1.107 ns                                     R12
-port-register skew, partition (at most 0.5 ns)                      0.566 ns (miss)                                              R12
-clock-pin slew at typical (at most 150 ps)                          partition 357.3 ps at 3 registers (miss), top 65.6 ps        R12
-setup WNS, partition                                                -0.015 ns (miss)                                             R12
-setup WNS, top on the partition's views                             -0.249 ns (miss)                                             R12
-setup WNS, flat                                                     -0.614 ns (miss)                                             R12
-hold WNS, partition                                                 +0.040 ns                                                    R12
-hold WNS, top on the partition's views                              -0.305 ns slow, +0.010 ns fast (miss)                        R12
-hold WNS, flat                                                      -0.353 ns slow, -0.022 ns fast (miss)                        R12
-setup WNS in ``shift``, flat                                        +17.484 ns slow, +22.092 ns fast                             R12
-static IR drop, partition (at most 1.5%)                            VDD 0.078%, VSS 0.074%                                       R12
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.094%, VSS 0.129%                                       R12
+``clk`` pin to the top's registers (min / mean / max)               2.252 / 2.400 / 2.627 ns, skew 0.374 ns                      R15
+``clk`` pin to the queue SRAM clock pins                            1.481 ns, 0.920 ns ahead of the top's registers              R15
+``clk`` pin to the partitions' ``clk`` pins                         0.893 to 1.058 ns (mean of each partition's entry)           R15
+partition ``clk`` pin to its registers (min / mean / max)           1.522 / 1.937 / 2.209 ns, skew 0.687 ns                      R15
+partition ``clk`` pin to the ring SRAM clock pins                   1.240 ns, 0.697 ns ahead of the partition's registers        R15
+partition boundary registers against the top's at their ports       0.223 to 0.475 ns later (flat hold miss)                     R15
+``ring_clk`` pin to its registers (min / mean / max)                0.933 / 0.963 / 1.123 ns                                     R15
+port-register skew, partition (at most 0.5 ns)                      0.392 ns                                                     R15
+clock-pin slew at typical (at most 150 ps)                          partition 119.8 ps, top 104.6 ps                             R15
+setup WNS, partition                                                +0.267 ns                                                    R15
+setup WNS, top on the partition's views                             +0.184 ns                                                    R15
+setup WNS, flat                                                     -0.189 ns, the core reset's recovery (miss)                  R15
+hold WNS, partition                                                 +0.037 ns fast                                               R15
+hold WNS, top on the partition's views                              +0.055 ns fast, +0.273 ns slow                               R15
+hold WNS, flat                                                      +0.115 ns slow, -0.037 ns fast (miss)                        R15
+setup WNS in ``shift``, flat                                        +16.797 ns slow, +21.848 ns fast                             R15
+static IR drop, partition (at most 1.5%)                            VDD 0.091%, VSS 0.084%                                       R15
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.110%, VSS 0.137%                                       R15
 ==================================================================  ===========================================================  =====
 
 Open items
 ----------
 
-Nothing is signed off.
-These items stand open, as the README lists them, with their figures in ``signoff/pending`` and the table above.
+The partition is signed off (run R15: whole run and release run ``SIGNOFF PASS``); the top is not.
+These items stand open, as the README lists them:
 
-- Setup at the top misses in the beam unit's 20 x 9 bit multiply, and across the hierarchy on 81 endpoints (run R12).
-- Hold at the top misses at the east queue macro's read address, because the queue macros' early clock branch arrives after the registers since the macros moved to the band's west end (run R12).
-- In the partition, setup misses by 15 ps on one read-data path, 2 nets that the ECO rebuilt exceed the antenna ratio, the port-register skew is 0.566 ns and 3 clock pins see 357 ps of slew at typical (run R12).
-- At the top, 3 nets exceed the antenna ratio and 1 net 300 fF (run R12).
-- Run R12's GDS carries fill on TopMetal2 at both levels and on TopMetal1 in the partition, drawn by the ECO rounds, so it must not go under the chip's grid. The ECO now fills only the layers that each level may draw, and no layout has been built with it yet.
-- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 35.5% of its rows against 50% and the die is 6.76 mm2 against 6.6 mm2 (run R12).
+- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 35.5% of its rows against 50% and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
+- Flat timing across the partition boundary misses: hold at the fast corner by 0.037 ns on 169 paths from top registers into the partitions, whose boundary registers sit 0.22 to 0.48 ns after the top's registers at their ports, and the core reset's recovery at the slow corner by 0.189 ns on 31 partition registers (run R15). The top's own sign-off, which reads the partition's views, passes both, so a chip STA that reads the views as well would not see them; one that reads both netlists flat does.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- The hand-off views of run R12 (``make handoff-views``) carry its fill on TopMetal2, so the top's LEF obstructs TopMetal2 wherever that fill lies.
+- The hand-off views of run R15 (``make handoff-views``) come from a build whose partition stages up to routing were run R14's (``runs/r15_release.rst``), not from an empty build folder.

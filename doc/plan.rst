@@ -11,6 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
+It describes release 1.0 (commit 0456ef6, built and judged in run R15; ``runs/r15_release.rst``).
 
 Conventions
 -----------
@@ -358,6 +359,7 @@ In run R12 that gave 357 ps of clock slew at three middle-band registers, and th
 After the tree, the partition puts a ``sg13g2_buf_16`` beside each group of registers that lies more than 150 um above or below its driver, and moves each tree buffer whose registers arrive on average more than 0.2 ns after the mean one level up the tree at a time, where the net that it joins stays within the fanout limit of 8 and its input wire grows by at most 150 um (``flow/common/clock_reach.tcl``).
 Run R13 built a first version, which moved only buffers whose registers were all late: it cleared the clock slew (the partition's ``clocks`` slew items passed) but moved the south band's leaf buffers off their repeater in the middle band onto a buffer in the north band, which then drove 1 mm of wire across two bank pairs, and the port registers came 0.65 ns after the mean.
 On run R12's tree the present version takes the port registers' largest offset from the mean, by global routing's estimate, from 0.59 to 0.38 ns (sign-off had read 0.57 ns on that tree), and the largest clock slew at slow from 0.46 to 0.19 ns.
+Built in runs R14 and R15, it passed sign-off's ``clocks`` check: port-register skew 0.392 ns at slow and clock slew 119.8 ps at typical (run R15).
 
 The tree builder balances the top's registers against the partitions' clock pins by a chain of delay buffers ahead of the register tree, sized from the partition view's insertion delay.
 In run R08 that put the top's registers 0.9 to 1.0 ns after the partitions' boundary registers, which flat timing showed as hold misses across the boundary.
