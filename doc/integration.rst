@@ -163,7 +163,7 @@ Open items
 The partition is signed off (run R15: whole run and release run ``SIGNOFF PASS``); the top is not.
 These items stand open, as the README lists them:
 
-- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 35.5% of its rows against 50% and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
+- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 36.1% of its rows against 50% (run R15) and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
 - Flat timing across the partition boundary misses: hold at the fast corner by 0.037 ns on 169 paths from top registers into the partitions, whose boundary registers sit 0.22 to 0.48 ns after the top's registers at their ports, and the core reset's recovery at the slow corner by 0.189 ns on 31 partition registers (run R15). The top's own sign-off, which reads the partition's views, passes both, so a chip STA that reads the views as well would not see them; one that reads both netlists flat does.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
 - The hand-off views of run R15 (``make handoff-views``) come from a build whose partition stages up to routing were run R14's (``runs/r15_release.rst``), not from an empty build folder.

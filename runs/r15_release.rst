@@ -85,6 +85,16 @@ The top was built whole on the partition's views of this run, then judged by its
    faults            7 of 7 caught; gatesim, crossings, equiv, mutants, coverage, bench pass
 
 The top's figures were recorded afterwards by ``signoff run signoff/iguazu_ttd.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions`` on the same build (90 s; 17 figures written, equal to the release run's; its slack check failed only on the stale pending row, as the clone's pending list had not yet been updated when it started).
+Worst setup paths at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``, excerpt):
+
+.. code-block:: text
+
+   ttd_channel  u_window/bank_data[87] (Q drives 199.9 fF, slew 1.260 ns, 1.179 ns) into
+                u_interpolator/g_component[1].g_polyphase[0].c3[18]/D
+                arrival 9.6217 ns, required 9.8883 ns (uncertainty 0.260, setup 0.383): slack +0.2667 ns
+   iguazu_ttd   u_regs/command_address[1] (Q at 2.7141 ns) into u_queue/occupancy[9]/D
+                arrival 10.2392 ns, required 10.4228 ns (uncertainty 0.260, setup 0.345): slack +0.1836 ns
+
 The top's release run cannot pass while the die-area goal fails.
 
 ``make handoff-views`` then wrote every view of both levels in 3 minutes (19:14 to 19:17 UTC), and ``make picture`` drew ``doc/layout.png``; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.

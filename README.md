@@ -42,7 +42,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- The die area: the top's band is 70 rows, so the top's logic takes 35.5% of its rows against 50% and the die is 6.765 mm2 against 6.6 mm2 (`signoff/pending`). Every gcell row beside the queue macros was full in the 53- and 58-row floorplans; three floorplans were tried (`runs/r12_new_outline.rst`).
+- The die area: the top's band is 70 rows, so the top's logic takes 36.1% of its rows against 50% (run R15) and the die is 6.765 mm2 against 6.6 mm2 (`signoff/pending`). Every gcell row beside the queue macros was full in the 53- and 58-row floorplans; three floorplans were tried (`runs/r12_new_outline.rst`).
 - Flat timing across the partition boundary (`make flat-timing`, run R15): hold at the fast corner misses by 0.037 ns on 169 paths from top registers into the partitions, and the core reset's recovery at the slow corner by 0.189 ns on 31 partition registers. The partitions' boundary registers sit 0.22 to 0.48 ns after the top's registers at their ports: the top trims its delay chain to the partition view's insertion delay less a 0.65 ns margin measured in run R08, which the partition's changed clock tree no longer matches. The top's sign-off, which reads the partition's views, passes both; the margin wants measuring again, and the reset's chains of one-drive buffers want stronger drivers.
 - The top's release run has not passed: beyond the die area, its first release run found no recorded figures (`runs/r15_release.rst`).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
