@@ -160,7 +160,7 @@ static IR drop, top to the partition pins (at most 1.5%)            VDD 0.110%, 
 Open items
 ----------
 
-The partition is signed off (run R15: whole run and release run ``SIGNOFF PASS``); the top is not.
+The partition is signed off (run R15: whole run and release run ``SIGNOFF PASS``); the top is not: its release run fails on the die-area goal alone (run R15).
 These items stand open, as the README lists them:
 
 - The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 36.1% of its rows against 50% (run R15) and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).

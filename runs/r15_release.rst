@@ -95,6 +95,15 @@ Worst setup paths at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/s
    iguazu_ttd   u_regs/command_address[1] (Q at 2.7141 ns) into u_queue/occupancy[9]/D
                 arrival 10.2392 ns, required 10.4228 ns (uncertainty 0.260, setup 0.345): slack +0.1836 ns
 
+A second release run of the top (``signoff run signoff/iguazu_ttd.toml -j 8 --release``, own ``--out``, 19:07 to 20:11 UTC) then ran on the same build with those figures in the clone's ``runs/signoff.csv`` and the pending list of commit 05b0d4c (only the die-area row):
+
+.. code-block:: text
+
+   SIGNOFF FAIL iguazu_ttd (not signed off): 31 passed; failed: goals; not applicable: frozen, rebuilt
+   goals    die_area_um2 6.7647e+06 (at most 6.6e+06), its pending row stands
+   record   19 of 19 items passed; slack, electrical, antenna, clocks, levels, drc, lvs, ir, faults pass
+
+Its figures equal the first release run's.
 The top's release run cannot pass while the die-area goal fails.
 
 ``make handoff-views`` then wrote every view of both levels in 3 minutes (19:14 to 19:17 UTC), and ``make picture`` drew ``doc/layout.png``; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
@@ -146,7 +155,7 @@ Before and after
 figure                                  run R12              run R15
 ======================================  ===================  ===================
 partition sign-off                      OPEN (27 passed)     PASS (30), release PASS (31)
-top sign-off                            FAIL (25 passed)     FAIL (26 passed; die area, record)
+top sign-off                            FAIL (25 passed)     release FAIL (31 passed; die area)
 partition setup / hold                  -0.015 / +0.040 ns   +0.267 / +0.037 ns
 top setup / hold                        -0.249 / -0.305 ns   +0.184 / +0.055 ns
 flat setup / fast hold                  -0.614 / -0.022 ns   -0.189 / -0.037 ns

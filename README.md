@@ -13,7 +13,7 @@ The picture is drawn by `make picture` from both levels' final databases of run 
 Release 1.0 is commit 0456ef6 (tag `release-1.0`), built and judged in run R15 (`runs/r15_release.rst`); this README's figures are that run's, and the commits after it change no design or flow file: they hold the run's records, notes, the pending list brought to its results and the figures that its recording runs wrote to `runs/signoff.csv`.
 
 - **`ttd_channel` is signed off**: its whole `signoff run` ended `SIGNOFF PASS` (30 passed, recording the figures), and its release run, `signoff run signoff/ttd_channel.toml --release`, ended `SIGNOFF PASS` (31 passed) against those figures.
-- **`iguazu_ttd` is not signed off.** Its release run in run R15 ended `SIGNOFF FAIL` (26 passed). The one measured miss is the die-area goal (6.765 mm2 against at most 6.6 mm2, set by the band's height); `record` failed because `runs/signoff.csv` held no figures for the top yet, and antenna, slack, electrical and levels failed only on stale pending rows of run R12 under which every measured item passed (the rows were dropped after the run). The project's own flat timing across the hierarchy also fails (below).
+- **`iguazu_ttd` is not signed off.** Its release run in run R15 ended `SIGNOFF FAIL` (26 passed). The one measured miss is the die-area goal (6.765 mm2 against at most 6.6 mm2, set by the band's height); `record` failed because `runs/signoff.csv` held no figures for the top yet, and antenna, slack, electrical and levels failed only on stale pending rows of run R12 under which every measured item passed (the rows were dropped after the run). A second release run on the same build, with the top's figures recorded (`--record --only` the checks that measure them) and the stale rows dropped, ended `SIGNOFF FAIL iguazu_ttd: 31 passed; failed: goals`: the die area is the one item between the top and release. The project's own flat timing across the hierarchy also fails (below).
 - Run R15 is not an empty-folder build: it ran `make signoff` in a fresh clone of commit 0456ef6 whose build folder began as a copy of run R14's partition (commit 6593ed6, whose stage inputs equal release 1.0's), so the partition's stages up to routing are run R14's and its finish, ECO rounds, views and every top stage ran in run R15. The last build from an empty folder is run R13 (commit 352e43e), whose partition missed on antenna, one slew and port skew (`runs/r13_clean_checkout.rst`).
 
 | target | measured | run |
@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 - The die area: the top's band is 70 rows, so the top's logic takes 36.1% of its rows against 50% (run R15) and the die is 6.765 mm2 against 6.6 mm2 (`signoff/pending`). Every gcell row beside the queue macros was full in the 53- and 58-row floorplans; three floorplans were tried (`runs/r12_new_outline.rst`).
 - Flat timing across the partition boundary (`make flat-timing`, run R15): hold at the fast corner misses by 0.037 ns on 169 paths from top registers into the partitions, and the core reset's recovery at the slow corner by 0.189 ns on 31 partition registers. The partitions' boundary registers sit 0.22 to 0.48 ns after the top's registers at their ports: the top trims its delay chain to the partition view's insertion delay less a 0.65 ns margin measured in run R08, which the partition's changed clock tree no longer matches. The top's sign-off, which reads the partition's views, passes both; the margin wants measuring again, and the reset's chains of one-drive buffers want stronger drivers.
-- The top's release run has not passed: beyond the die area, its first release run found no recorded figures (`runs/r15_release.rst`).
+- The top's release run fails on the die-area goal alone (its second release run in run R15, `runs/r15_release.rst`).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
 - The locked cell counts (36,000 per partition) are about twice the requirements' estimate of 18,000; the design at `FRAC_BITS` 8 has 25,270 logic cells per partition.
