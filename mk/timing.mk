@@ -28,14 +28,22 @@ TIMING_THREADS := 4
 TIMING_PATHS := 20
 
 # LIBERTY
-# The SRAM fast view is characterized at -55 C, the standard cells at -40 C.
+# The standard cells' Liberty is the flow platform's copy (revision 0.1.3),
+# which the flow repairs against and sign-off times with. The kit's own copy
+# under libs.ref is revision 0.1.4: its pin capacitance ranges add about 2%
+# to the slow corner's path delays (run R15: the top's worst setup path read
+# -0.072 ns with it, +0.184 ns in sign-off), so a check with it compared two
+# libraries rather than the layouts. The SRAM views are the kit's, as in the
+# flow and sign-off. The SRAM fast view is characterized at -55 C, the
+# standard cells at -40 C.
+TIMING_CELL_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TIMING_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TIMING_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TIMING_CELL_CONDITION_slow := slow_1p08V_125C
 TIMING_CELL_CONDITION_fast := fast_1p32V_m40C
 TIMING_SRAM_CONDITION_slow := slow_1p08V_125C
 TIMING_SRAM_CONDITION_fast := fast_1p32V_m55C
-timing_liberty = $(TIMING_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TIMING_CELL_CONDITION_$(1)).lib \
+timing_liberty = $(TIMING_CELL_LIBRARIES)/sg13g2_stdcell_$(TIMING_CELL_CONDITION_$(1)).lib \
   $(foreach macro,$(TIMING_SRAMS),$(TIMING_LIBRARIES)/sg13g2_sram/lib/$(macro)_$(TIMING_SRAM_CONDITION_$(1)).lib)
 
 # CLOCK TREE SINKS
@@ -113,9 +121,10 @@ $(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: $(TIMING_DEPEN
 	! grep -q -E '^(FAIL|Error)' $(TIMING_BUILD)/clock/$*.txt
 
 # FAULTS
-# Flat timing must fail on a partition without parasitics, and on a partition
+# Flat timing must fail on a partition without parasitics, on a partition
 # netlist with a chain of delay cells before the first register after
-# seg_valid, which the top's band drives.
+# seg_valid, which the top's band drives, and where the SDC's port budgets
+# count from the mean of every level's registers rather than the top's own.
 TIMING_BROKEN := $(TIMING_BUILD)/broken
 .PHONY: flat-timing-broken
 flat-timing-broken: $(TIMING_DEPENDS)
@@ -132,7 +141,10 @@ flat-timing-broken: $(TIMING_DEPENDS)
 	  > $(TIMING_BROKEN)/slow_path.log 2>&1
 	grep -E '^FLAT +func +slow +setup .*crossing WNS +-[0-9]' $(TIMING_BROKEN)/slow_path.log
 	grep -m 1 'slow_path31/X' $(TIMING_BROKEN)/slow_path.rpt
-	@echo "Flat timing failed on the missing parasitics and on the injected slow path, as it must."
+	! $(call timing_session,iguazu_ttd,func,slow,$(TIMING_BROKEN)/all_levels.rpt,flat_timing.tcl,\
+	  TIMING_REFERENCE_ALL_LEVELS=1) > $(TIMING_BROKEN)/all_levels.log 2>&1
+	grep 'reference register .* is not one of the level.s own' $(TIMING_BROKEN)/all_levels.log
+	@echo "Flat timing failed on the missing parasitics, on the injected slow path and on port budgets counted from a partition's register, as it must."
 
 # The clock report must fail on a slew limit of 5 ps, which every clock pin
 # exceeds: once as the SDC's clock-path limit, which the report applies

@@ -68,7 +68,62 @@ suppress_msg 1010
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+# MEAN CLOCK ARRIVAL
+# The SDC counts its port budgets from the mean clock arrival at the level's
+# registers (at_mean_arrival). Sign-off reads each partition as a timing view
+# and each SRAM as a macro, so there that mean and its reference register are
+# the level's own registers'. Here the partitions are read flat, and their
+# 6,664 registers, about 0.3 ns later than the top's at the slow corner,
+# would move the reference and give the top's ports other budgets than the
+# ones that sign-off judges (run R15: output hold -0.037 ns at the fast
+# corner here against +0.055 ns there). While the SDC is read, register
+# lists therefore leave out the partitions' registers and the SRAMs.
+set excluded_instances {}
+foreach instance $partition_instances {
+  dict set excluded_instances $instance 1
+}
+foreach macro [get_cells -quiet -hierarchical *] {
+  foreach pattern $::env(TIMING_MACROS) {
+    if {[string match $pattern [get_property $macro ref_name]]} {
+      dict set excluded_instances [get_full_name $macro] 1
+    }
+  }
+}
+proc level_register {object} {
+  global excluded_instances
+  set name [get_full_name $object]
+  set owner [string range $name 0 [expr {[string last / $name] - 1}]]
+  foreach candidate [list $name $owner [lindex [split $name /] 0]] {
+    if {[dict exists $excluded_instances $candidate]} {
+      return 0
+    }
+  }
+  return 1
+}
+rename ::sta::all_registers ::sta::all_registers_of_all_levels
+proc ::sta::all_registers {args} {
+  set registers [::sta::all_registers_of_all_levels {*}$args]
+  if {!$::level_registers_only} {
+    return $registers
+  }
+  return [lmap object $registers { if {![level_register $object]} continue; set object }]
+}
+# TIMING_REFERENCE_ALL_LEVELS=1 leaves the lists whole, as a fault that the
+# check below must catch (flat-timing-broken).
+set level_registers_only [expr {![info exists ::env(TIMING_REFERENCE_ALL_LEVELS)]}]
 read_sdc [need_file [string map [list %L $level %M $mode] $::env(TIMING_SDC)]]
+set level_registers_only 0
+set chosen_references [lsort [array names ::clock_arrival::chosen]]
+if {![llength $chosen_references]} {
+  error "the SDC chose no reference register for its port budgets"
+}
+foreach reference $chosen_references {
+  regexp {^([^,]*),(.*)$} $reference -> clock register
+  if {![level_register $::clock_arrival::chosen($reference)]} {
+    error "reference register $register of clock $clock is not one of the level's own"
+  }
+  puts "Port budgets of clock $clock count from $register"
+}
 
 # The port loads of the SDC reach the delay calculation only once the
 # parasitics are read again. Every file is read again, because a second read

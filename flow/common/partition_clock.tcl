@@ -12,11 +12,13 @@
 # mean at the slow corner, by placement estimates, is no later than the
 # latest arrival at a partition's clock pin plus the view's
 # max_clock_tree_path at the slow corner (PARTITION_CLOCK_VIEW), less
-# PARTITION_CLOCK_MARGIN. The margin holds what run R08 measured between
-# these estimates and its extracted layout: the top's registers read 0.21 ns
-# later there, the partitions' clock pins 0.27 ns earlier (0.99 against
-# 1.26 ns), and the partitions' boundary registers sat 0.17 ns before their
-# latest register (2.07 against 2.24 ns behind the pin).
+# PARTITION_CLOCK_MARGIN. The margin holds what an extracted layout shows
+# between these estimates and the registers' real arrivals, measured again
+# whenever the partition's tree changes (the level's config.mk gives the run).
+# In run R08 the top's registers read 0.21 ns later there, the partitions'
+# clock pins 0.27 ns earlier (0.99 against 1.26 ns), and the partitions'
+# boundary registers sat 0.17 ns before their latest register (2.07 against
+# 2.24 ns behind the pin).
 set block [ord::get_db_block]
 
 proc partition_insertion {view} {

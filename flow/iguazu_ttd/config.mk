@@ -54,7 +54,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+# The reset's fan-out tree is sized until no edge in it is slower than
+# RESET_DRIVE_SLEW at the slow corner (reset_drive.tcl).
+export RESET_DRIVE_MASTER = ttd_channel
+export RESET_DRIVE_PIN = rst_n
+export RESET_DRIVE_SLEW = 0.3
+export RESET_DRIVE_ROUNDS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
 # The top's own global-routing capacity, read by the flow's global route and
@@ -72,11 +78,21 @@ export GPL_TIMING_DRIVEN = 0
 
 # CLOCK TREE
 # The register tree's delay chain is trimmed to the partitions' clock
-# arrival after the tree is built (partition_clock.tcl); the margin is run
-# R08's difference between placement estimates and the extracted layout.
+# arrival after the tree is built (partition_clock.tcl). The margin is
+# measured on run R15's extracted layout, where the margin of 0.65 ns that
+# run R08 had measured for its partition left the partitions' boundary
+# registers 0.22 to 0.47 ns after the top's registers at their ports (slow
+# corner). Flat timing at the fast corner then read hold slacks of +0.008 ns
+# from the top's registers into the partitions and -0.019 ns from the top's
+# input ports into them, against +0.198 ns from the partitions into the top.
+# Moving the top's registers later by about 0.28 ns at the slow corner
+# (0.125 ns at the fast one; three of the chain's 0.094 ns buffers) evens
+# the two directions at about +0.07 to +0.13 ns; setup across the boundary
+# keeps more than 1 ns but for the reset's recovery, which reset_drive.tcl
+# serves.
 export PARTITION_MASTER = ttd_channel
 export PARTITION_CLOCK_VIEW = $(PARTITION_VIEWS)/ttd_channel_slow.lib
-export PARTITION_CLOCK_MARGIN = 0.65
+export PARTITION_CLOCK_MARGIN = 0.40
 
 # SCAN
 export SCAN_PLAN = clk 16 17 18 19 ring_clk 20
