@@ -143,8 +143,8 @@ flat-timing-broken: $(TIMING_DEPENDS)
 	grep -m 1 'slow_path31/X' $(TIMING_BROKEN)/slow_path.rpt
 	! $(call timing_session,iguazu_ttd,func,slow,$(TIMING_BROKEN)/all_levels.rpt,flat_timing.tcl,\
 	  TIMING_REFERENCE_ALL_LEVELS=1) > $(TIMING_BROKEN)/all_levels.log 2>&1
-	grep 'reference register .* is not one of the level.s own' $(TIMING_BROKEN)/all_levels.log
-	@echo "Flat timing failed on the missing parasitics, on the injected slow path and on port budgets counted from a partition's register, as it must."
+	grep 'port budgets of clock clk count from .*, the level.s own registers from' $(TIMING_BROKEN)/all_levels.log
+	@echo "Flat timing failed on the missing parasitics, on the injected slow path and on port budgets counted from the mean of every level's registers, as it must."
 
 # The clock report must fail on a slew limit of 5 ps, which every clock pin
 # exceeds: once as the SDC's clock-path limit, which the report applies

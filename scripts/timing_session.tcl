@@ -112,18 +112,28 @@ proc ::sta::all_registers {args} {
 # check below must catch (flat-timing-broken).
 set level_registers_only [expr {![info exists ::env(TIMING_REFERENCE_ALL_LEVELS)]}]
 read_sdc [need_file [string map [list %L $level %M $mode] $::env(TIMING_SDC)]]
-set level_registers_only 0
-set chosen_references [lsort [array names ::clock_arrival::chosen]]
-if {![llength $chosen_references]} {
+
+# The reference register that the SDC chose for each clock must be the one
+# that the level's own registers give, which is measured here again.
+set sdc_references [array get ::clock_arrival::chosen]
+if {![llength $sdc_references]} {
   error "the SDC chose no reference register for its port budgets"
 }
-foreach reference $chosen_references {
+array unset ::clock_arrival::chosen
+set level_registers_only 1
+foreach {reference pin} $sdc_references {
   regexp {^([^,]*),(.*)$} $reference -> clock register
-  if {![level_register $::clock_arrival::chosen($reference)]} {
-    error "reference register $register of clock $clock is not one of the level's own"
+  set words [at_mean_arrival $clock]
+  if {[lsearch $words -reference_pin] < 0} {
+    error "clock $clock has no reference register among the level's own registers"
+  }
+  set own [get_full_name [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]]
+  if {$own ne $register} {
+    error "the SDC's port budgets of clock $clock count from $register, the level's own registers from $own"
   }
   puts "Port budgets of clock $clock count from $register"
 }
+set level_registers_only 0
 
 # The port loads of the SDC reach the delay calculation only once the
 # parasitics are read again. Every file is read again, because a second read
