@@ -20,12 +20,12 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - Ring macros turned by 90 degrees put their 112 Metal4 supply bars parallel to the Metal5 straps, so the straps join them only by chance, and put 0.26 um Metal2 pins on a vertical edge.
      - serious
      - Macros stay R0 or MX, stacked in two facing pairs with south, middle and north logic bands and 35 um side strips; partition about 755 x 1,640 um.
-     - Floorplan check in CI (macro orientation R0 and MX, runs R02 and R03); ``signoff`` grid and macros checks and IR at the partition, passing in runs R11, R12 and R15 (VDD 0.091%, VSS 0.084% in run R15).
+     - Floorplan check in CI (macro orientation R0 and MX, runs R02 and R03); ``signoff`` grid and macros checks and IR at the partition, passing in runs R11, R12, R15 and R16 (VDD 0.091%, VSS 0.084% in runs R15 and R16).
    * - R2
      - After reset a channel started at D0 = 1,955 reads positions never written, for about 860 clocks with ``beam_out_valid`` high; the macro model gives X, silicon stale data.
      - serious
      - A saturating count of words written since reset; older taps read as zero in RTL and model.
-     - Testbench run ``extremes`` (start at DMAX right after reset, early taps zero as the model says); gate-level runs from random starts in ``signoff`` (``gatesim``), passing at both levels in runs R12 and R15.
+     - Testbench run ``extremes`` (start at DMAX right after reset, early taps zero as the model says); gate-level runs from random starts in ``signoff`` (``gatesim``), passing at both levels in runs R12, R15 and R16.
    * - R3
      - Disabling channel 2 with I = +12,000 froze its gated output with valid high, adding a constant 12,000 times the gain to the beam.
      - serious
@@ -35,7 +35,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - After an odd number of pushes a core reset alone made the core take the held word again, and a ring reset alone made it execute a write of reset values; a push during core reset overwrote held data.
      - serious
      - Toggle handshakes with held data; a reset never clears the other domain's flops; each side masks its detector while the other domain is in reset; transfers during core reset or while busy are refused with err; each reset lasts at least four ``ring_clk`` cycles.
-     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings, passing at both levels in runs R12 and R15.
+     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings, passing at both levels in runs R12, R15 and R16.
    * - R5
      - Two queue macros left a strip of 33 to 63 um in a 210 um band, where about 600 scan flops, the ring slave and hold cells needed 85 to 161% of the 50% budget.
      - serious
@@ -50,7 +50,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - A registered ``rst_n`` at the band and the partition let ``ch_in_ready`` fall two edges late, so two words per channel were accepted in reset.
      - moderate
      - ``rst_n`` goes from the top's synchronizer straight to every partition flop.
-     - Testbench check that ``chK_in_ready`` is low in the first clock of every reset, in every run; recovery and removal timing in ``signoff``, passing at both levels in runs R12 and R15; flat timing across the hierarchy misses the core reset's recovery into the partitions by 0.189 ns in run R15, a listed miss.
+     - Testbench check that ``chK_in_ready`` is low in the first clock of every reset, in every run; recovery and removal timing in ``signoff``, passing at both levels in runs R12, R15 and R16; flat timing across the hierarchy missed the core reset's recovery into the partitions by 0.189 ns in run R15 and passes it by 1.002 ns in run R16, with the top's reset fan-out sized (``flow/iguazu_ttd/reset_drive.tcl``).
    * - R8
      - At zero delay the pair (2k, 2k+1) needs samples up to 2k+2, written one clock after word k, so the read is one clock later than the table showed.
      - moderate
@@ -60,7 +60,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - DIN hold is 1.034 ns at the slow corner (0.396 ns fast); with 0.26 ns clock-to-output and the SRAM clock 0.4 ns early, all 128 DIN pins of a partition missed hold by 0.43 ns, and the queue macros had no early branch.
      - moderate
      - Every SRAM, the queue macros included, on an early clock branch about 0.8 ns ahead at the slow corner; delay cells for the rest.
-     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09, 0.74 ns and 0.92 ns in run R11 (``make clock-report-LEVEL``, slow corner); in run R12 0.87 ns in the partition, but the queue macros, moved to the band's west end, were clocked 0.10 ns after the top's registers and missed hold by 0.305 ns at their read address; with the branch's delay cells ahead of its root buffer, 0.70 ns in the partition and 0.92 ns at the queue macros in run R15, with hold passing at every corner at both levels.
+     - Clock plan in ``doc/plan.rst``; run R04 shows the stock tree without the early branch (520 hold buffers, hold repair costing setup on the SRAM address); hold at both corners in ``signoff`` and the skew script's measured offset: 0.53 ns in the partition in run R07, 0.82 ns in the partition and 0.99 ns at the queue macros in run R09, 0.74 ns and 0.92 ns in run R11 (``make clock-report-LEVEL``, slow corner); in run R12 0.87 ns in the partition, but the queue macros, moved to the band's west end, were clocked 0.10 ns after the top's registers and missed hold by 0.305 ns at their read address; with the branch's delay cells ahead of its root buffer, 0.70 ns in the partition and 0.92 ns at the queue macros in run R15, with hold passing at every corner at both levels; 0.68 ns and 0.99 ns in run R16, with flat hold across the boundary passing.
    * - P1
      - With Dint = 10 and frac = 0.25 the window p − 1 to p + 2 centred on p to p + 1 gives x(p + 0.25), a delay of 9.75, and the delay jumps by two samples as D crosses 11; a model written from the same text agrees, so the tests pass.
      - serious
@@ -70,7 +70,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - A ring reset that clears core-side synchronizer flops asynchronously while ``clk`` runs makes their XOR pulse, so the queue's write enable can take an invented push or go metastable; a reset between the two row writes of a push zeroes the second row.
      - serious
      - Held data without reset; toggles reset only in their own domain; the other domain's reset synchronized and used to mask and track synchronously; the toggle has one flop more than that reset synchronizer.
-     - Testbench runs ``sweep_core`` and ``sweep_ring``; ``signoff`` crossings, passing at both levels in runs R12 and R15. Zero-delay simulation cannot show the asynchronous pulse itself, so the synchronizer structure, judged by the crossings check, is what covers it.
+     - Testbench runs ``sweep_core`` and ``sweep_ring``; ``signoff`` crossings, passing at both levels in runs R12, R15 and R16. Zero-delay simulation cannot show the asynchronous pulse itself, so the synchronizer structure, judged by the crossings check, is what covers it.
    * - P3
      - A push to a full queue had no outcome: waiting locks the ring out (the arm that would free a slot is refused), not waiting overwrites an unplayed segment.
      - moderate
@@ -85,12 +85,12 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - The band's 49.8% counts the 22.68 um south strip, which lies 1,770 um from the band and holds only the south port buffers; on the rows of the gap, the band and the north strip the top's logic takes 57.3%, and west of the beam region, where the ring slave, the register file, the time base, the queue's control and the first through-bus stage must fit, about 169,000 um2 remain.
      - serious
      - The target counts every row of the top, as the specification's die-area limit for the top does. The band of 53 rows then failed global routing for want of east-west tracks (F4), so the band is 70 rows and the top's logic takes about 35% of its rows, a listed miss.
-     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in run R15); run R12's placements and global routes (``runs/r12_new_outline.rst``).
+     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in runs R15 and R16); run R12's placements and global routes (``runs/r12_new_outline.rst``).
    * - F2
      - The partition's 51.9% counts the blocked rows beside the banks; on the rows that take cells the logic fills about 59%.
      - moderate
      - No change: the specification's die-area limit for the partition counts those rows too, and a partition at 52% of its placeable rows would exceed that limit. The north band held 59% of its rows in run R11 and routed clean.
-     - Global and detailed routing of the partition in runs R12 to R15 (no overflow, no routing violation, sign-off ``routing`` passing in run R15).
+     - Global and detailed routing of the partition in runs R12 to R16 (no overflow, no routing violation, sign-off ``routing`` passing in runs R15 and R16).
    * - F3
      - A copy of the applied gain loaded from the time base's applied register takes the new gain one edge late, so beam word k − 12 after an epoch in cycle k comes out with the old gain; a copy built like the original may be merged with it by synthesis.
      - moderate
@@ -105,10 +105,10 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - A beam region of the band's full height would cover the band-register rows of partitions 2 and 3.
      - minor
      - Every band region starts above the band registers' nine rows.
-     - Floorplan script (``flow/iguazu_ttd/macros.tcl``); legalization of the top in runs R12 to R15 (sign-off ``placement`` passing in run R15).
+     - Floorplan script (``flow/iguazu_ttd/macros.tcl``); legalization of the top in runs R12 to R16 (sign-off ``placement`` passing in runs R15 and R16).
    * - F6
      - A clock buffer every 200 um cannot stand inside the 439.54 um blocked strip beside a bank pair, so the tree's buffers are legalized into the bands and move the SRAM lead.
      - minor
      - First no change, on the view that one unbuffered segment beside a bank pair drives its loads within the slew limit. Run R12 showed otherwise (357 ps of clock slew at three middle-band registers, port-register skew 0.566 ns), so after the tree the partition now repeats each wire that reaches registers more than 150 um away and moves late branches up the tree (``flow/common/clock_reach.tcl``, ``doc/plan.rst``, Clock plan).
-     - Sign-off ``clocks`` at the partition: failed in run R12, passed in runs R14 and R15 (clock slew 119.8 ps at typical, port-register skew 0.392 ns at slow in run R15); ``make clock-report-ttd_channel``.
+     - Sign-off ``clocks`` at the partition: failed in run R12, passed in runs R14, R15 and R16 (clock slew 119.8 ps at typical, port-register skew 0.392 ns at slow in runs R15 and R16); ``make clock-report-ttd_channel``.
 

@@ -3,7 +3,7 @@ Chip integration
 
 The chip places ``iguazu_ttd`` as one hard block.
 It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
-The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R15, which built release 1.0.
+The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R16, the build of release 1.1 from an empty build folder.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 264.6 um.
 Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 806.4 = 3,326.4 um.
 The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 = 2,033.64 um.
-The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of runs R12 to R15.
+The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of runs R12 to R16.
 Partitions 0 to 3 have their lower left corners at x = 20.16, 846.72, 1,673.28 and 2,499.84 um and y = 22.68 um, and the band runs from y = 1,750.14 to 2,014.74 um.
 Runs R01 to R11 used 811.2 x 1,731.24 um partitions, a 302.4 um band and a 3,345.6 x 2,090.34 um die.
 
@@ -94,11 +94,11 @@ Only ``func`` and ``shift`` are timed.
 chains                 ports                                   clock     edge            length
 =====================  ======================================  ========  ==============  ============================================
 partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
-top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 563 flops (run R15)       
+top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 563 flops (run R16)       
 top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
 =====================  ======================================  ========  ==============  ============================================
 
-A shift through every chain of both final netlists passed in simulation (runs R11 and R15).
+A shift through every chain of both final netlists passed in simulation (runs R11, R15 and R16).
 
 Supply
 ------
@@ -126,7 +126,8 @@ Estimates
   The SRAM fast view is characterized at -55 C and the standard cells at -40 C, so the fast corner pairs the two temperatures.
 - The top is timed against the partition's abstract (LEF) and its Liberty views, written for each corner in a session of its own from the partition's final database and its extraction.
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
-- The top's tree is balanced to the insertion delay of the partition's slow view less a 0.65 ns margin (measured between estimate and extraction in run R08).
+- The top's tree is balanced to the insertion delay of the partition's slow view less a 0.40 ns margin, measured between estimate and extraction on run R15's layout (run R08's 0.65 ns before).
+- The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge.
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 
 Layout figures
@@ -137,33 +138,34 @@ Slow corner and ``func`` unless noted, from the run records.
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.252 / 2.400 / 2.627 ns, skew 0.374 ns                      R15
-``clk`` pin to the queue SRAM clock pins                            1.481 ns, 0.920 ns ahead of the top's registers              R15
-``clk`` pin to the partitions' ``clk`` pins                         0.893 to 1.058 ns (mean of each partition's entry)           R15
-partition ``clk`` pin to its registers (min / mean / max)           1.522 / 1.937 / 2.209 ns, skew 0.687 ns                      R15
-partition ``clk`` pin to the ring SRAM clock pins                   1.240 ns, 0.697 ns ahead of the partition's registers        R15
-partition boundary registers against the top's at their ports       0.223 to 0.475 ns later (flat hold miss)                     R15
-``ring_clk`` pin to its registers (min / mean / max)                0.933 / 0.963 / 1.123 ns                                     R15
-port-register skew, partition (at most 0.5 ns)                      0.392 ns                                                     R15
-clock-pin slew at typical (at most 150 ps)                          partition 119.8 ps, top 104.6 ps                             R15
-setup WNS, partition                                                +0.267 ns                                                    R15
-setup WNS, top on the partition's views                             +0.184 ns                                                    R15
-setup WNS, flat                                                     -0.189 ns, the core reset's recovery (miss)                  R15
-hold WNS, partition                                                 +0.037 ns fast                                               R15
-hold WNS, top on the partition's views                              +0.055 ns fast, +0.273 ns slow                               R15
-hold WNS, flat                                                      +0.115 ns slow, -0.037 ns fast (miss)                        R15
-setup WNS in ``shift``, flat                                        +16.797 ns slow, +21.848 ns fast                             R15
-static IR drop, partition (at most 1.5%)                            VDD 0.091%, VSS 0.084%                                       R15
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.110%, VSS 0.137%                                       R15
+``clk`` pin to the top's registers (min / mean / max)               2.499 / 2.671 / 2.853 ns, skew 0.354 ns                      R16
+``clk`` pin to the queue SRAM clock pins                            1.683 ns, 0.988 ns ahead of the top's registers              R16
+``clk`` pin to the partitions' ``clk`` pins                         0.879 to 1.044 ns (mean of each partition's entry)           R16
+partition ``clk`` pin to its registers (min / mean / max)           1.498 / 1.910 / 2.186 ns, skew 0.688 ns                      R16
+partition ``clk`` pin to the ring SRAM clock pins                   1.232 ns, 0.678 ns ahead of the partition's registers        R16
+partition boundary registers against the top's at their ports       -0.081 to +0.183 ns                                          R16
+``ring_clk`` pin to its registers (min / mean / max)                0.950 / 0.984 / 1.154 ns                                     R16
+port-register skew, partition (at most 0.5 ns)                      0.392 ns                                                     R16
+clock-pin slew at typical (at most 150 ps)                          partition 119.8 ps, top 96.0 ps                              R16
+setup WNS, partition                                                +0.267 ns                                                    R16
+setup WNS, top on the partition's views                             +0.089 ns                                                    R16
+setup WNS, flat                                                     +0.089 ns; +1.002 ns across the boundary                     R16
+hold WNS, partition                                                 +0.037 ns fast                                               R16
+hold WNS, top on the partition's views                              +0.065 ns fast, +0.099 ns slow                               R16
+hold WNS, flat                                                      +0.196 ns slow, +0.027 ns fast; +0.075 ns across             R16
+setup WNS in ``shift``, flat                                        +17.154 ns slow, +22.027 ns fast                             R16
+static IR drop, partition (at most 1.5%)                            VDD 0.091%, VSS 0.084%                                       R16
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.127%, VSS 0.125%                                       R16
 ==================================================================  ===========================================================  =====
 
 Open items
 ----------
 
-The partition is signed off (run R15: whole run and release run ``SIGNOFF PASS``); the top is not: its release run fails on the die-area goal alone (run R15).
+The partition is signed off (runs R15 and R16: whole run and release run ``SIGNOFF PASS``); the top is not: its whole run ends ``SIGNOFF OPEN`` on the die-area goal alone, every other item passing (run R16).
 These items stand open, as the README lists them:
 
-- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 36.1% of its rows against 50% (run R15) and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
-- Flat timing across the partition boundary misses: hold at the fast corner by 0.037 ns on 169 paths from top registers into the partitions, whose boundary registers sit 0.22 to 0.48 ns after the top's registers at their ports, and the core reset's recovery at the slow corner by 0.189 ns on 31 partition registers (run R15). The top's own sign-off, which reads the partition's views, passes both, so a chip STA that reads the views as well would not see them; one that reads both netlists flat does.
+- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 36.1% of its rows against 50% (run R16) and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
+- Flat timing of both final netlists passes (run R16). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
+- Both levels are closed against the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R16's layouts misses setup by 0.160 ns at slow (the top's queue occupancy; the partitions' Farrow registers by 0.041 ns) and hold by 0.015 ns at fast (scan inputs inside the partitions); a chip STA with revision 0.1.4 would see these.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- The hand-off views of run R15 (``make handoff-views``) come from a build whose partition stages up to routing were run R14's (``runs/r15_release.rst``), not from an empty build folder.
+- The hand-off views come from run R16's build, which began from an empty build folder.

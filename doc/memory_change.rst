@@ -85,4 +85,4 @@ resets       the first sample after a core reset              18 (D = 1,640)    
 In ``crossings`` every channel crosses integers with advances of one and three into all four banks, channels 0 and 2 wrap with an advance of one (position 4,095 to 4,096 and 2,047 to 2,048), and channels 1 and 3 with an advance of three (2,047 to 2,050).
 The window case's ramp checks are timed at the model's 18 cycles and pass, but it prints no latency figure.
 The other six cases hold no latency probe.
-The sign-off runs of release 1.0 (run R15) ran the same bench on the released RTL at both levels and read ``bench_latency_cycles`` = 18 and ``bench_beam_samples_per_clock`` = 2, which the specification's goals judge (at most 20, at least 2).
+The sign-off runs of release 1.0 (run R15) and release 1.1 (run R16) ran the same bench on the released RTL at both levels and read ``bench_latency_cycles`` = 18 and ``bench_beam_samples_per_clock`` = 2, which the specification's goals judge (at most 20, at least 2).

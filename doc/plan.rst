@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.0 (commit 0456ef6, built and judged in run R15; ``runs/r15_release.rst``).
+It describes release 1.1 (commit 1639acb, whose design and flow run R16 built from an empty build folder at commit cbb6b56 and judged; ``runs/r16_clean_checkout.rst``). Release 1.0 (commit 0456ef6, run R15) differs in the top's reset drive and partition clock margin (Clock plan, Reset distribution).
 
 Conventions
 -----------
@@ -363,8 +363,22 @@ Built in runs R14 and R15, it passed sign-off's ``clocks`` check: port-register 
 
 The tree builder balances the top's registers against the partitions' clock pins by a chain of delay buffers ahead of the register tree, sized from the partition view's insertion delay.
 In run R08 that put the top's registers 0.9 to 1.0 ns after the partitions' boundary registers, which flat timing showed as hold misses across the boundary.
-After the tree, the top now removes buffers from that chain until its registers meet the partitions' clock arrival (the latest clock pin plus the view's latest register), less the margin that run R08 measured between placement estimates and extraction (0.65 ns; ``flow/common/partition_clock.tcl``).
-In run R09 it removed 10 buffers; on the extracted layout the boundary registers then sat 0.01 to 0.16 ns ahead of the top's registers at their ports, and flat hold at the slow corner went from -0.589 to -0.036 ns.
+After the tree, the top now removes buffers from that chain until its registers meet the partitions' clock arrival (the latest clock pin plus the view's latest register), less a margin measured between placement estimates and an extracted layout (``flow/common/partition_clock.tcl``, ``PARTITION_CLOCK_MARGIN`` in the top's ``config.mk``).
+Run R08 measured 0.65 ns; in run R09 the chain lost 10 buffers, the boundary registers then sat 0.01 to 0.16 ns ahead of the top's registers at their ports, and flat hold at the slow corner went from -0.589 to -0.036 ns.
+The clock-reach repair changed the partition's tree (the view's insertion delay 1.793 ns, 2.108 ns in run R12), and in run R15 the same margin left the boundary registers 0.22 to 0.47 ns after the top's registers at their ports at the slow corner.
+Flat timing at the fast corner then read hold slacks of +0.008 ns from the top's registers into the partitions and -0.019 ns from the top's input ports into them, against +0.198 ns from the partitions into the top.
+The margin is now 0.40 ns, measured on run R15's layout: the chain keeps three more of its 0.094 ns buffers, the top's registers come 0.28 ns later at the slow corner, and the two directions are even.
+The partitions' clock pins are not reached alike: ``u_channel0`` and ``u_channel3`` get the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires, so their boundary registers sit on either side of the top's.
+
+Reset distribution
+------------------
+
+The synchronized core reset reaches every register of the top and the ``rst_n`` pin of each partition, where the partition's timing view gives its recovery budget as one number, taken at the sharp edge of the partition's own input driver.
+The flow's placement repair builds the reset's fan-out from the smallest buffers that its slew and capacitance limits allow.
+In run R15 two ``sg13g2_buf_1`` drove 230 and 248 fF with edges of 1.5 ns, 2.7 ns of the 4.1 ns from the synchronizer to ``u_channel0/rst_n``, and flat timing, which sees that slow edge enter the partition, read a recovery miss of 0.094 ns at ``u_channel0``'s registers that the top's sign-off, on the view, did not show.
+After the placement repair the top now sizes every buffer of the reset's fan-out tree whose output edge at the slow corner is slower than 0.3 ns up by one drive strength a round, from the root down, until none is (``flow/iguazu_ttd/reset_drive.tcl``).
+The tree holds 356 buffers; 222 are sized up in three rounds, and the slowest edge falls from 1.89 to 0.30 ns at placement.
+Inside a partition the reset still runs through a chain of one-drive buffers from the flow's repair; the partition's own sign-off times it against its view of ``rst_n``, and flat timing times the whole path.
 
 ``ring_clk`` has its own small tree at the west end of the band.
 

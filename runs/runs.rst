@@ -62,4 +62,7 @@ R14    ttd_channel  8, 806.4 x 1,712.34       global route    0.00      0.00    
 R14    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     --        --     stopped before drc; clocks, antenna pass; 1 net 340.7 fF
 R15    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     --        0      release 1.0; three ECO rounds; SIGNOFF PASS, release PASS
 R15    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        +0.18     0.00       +0.055     --        0      release runs FAIL on die area (and record, first); flat: -0.19 / -0.04
+R16    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     --        0      empty build folder; equal to R15; SIGNOFF PASS, release PASS
+R16    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    +0.05     0.00       --         0         --     reset drive, margin 0.40 ns; 477 hold buffers
+R16    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        +0.09     0.00       +0.065     --        0      SIGNOFF OPEN on die area alone; flat: +0.09 / +0.03, pass
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
