@@ -14,7 +14,7 @@ Release 1.1 is commit 1639acb (tag `release-1.1`). Run R16 (`runs/r16_clean_chec
 
 - **`ttd_channel` is signed off**: its whole `signoff run` ended `SIGNOFF PASS` (30 passed, recording its figures), and its release run, `signoff run signoff/ttd_channel.toml --release`, ended `SIGNOFF PASS` (31 passed) against them. Its figures equal run R15's.
 - **`iguazu_ttd` is not signed off.** Its whole run ended `SIGNOFF OPEN iguazu_ttd: 30 passed; open: goals`: every check passed but the die-area goal (6.765 mm2 against at most 6.6 mm2, set by the band's height), which stands in `signoff/pending` after three floorplans (`runs/r12_new_outline.rst`). Its release run on the same build, with those figures recorded, ended `SIGNOFF FAIL iguazu_ttd: 31 passed; failed: goals` (record 19 of 19): the die area is the one item between the top and release, as in run R15.
-- The project's own checks pass on the same layouts: flat timing of both netlists at every mode and corner, the clock reports, scan shift through every chain, the four-state runs, and the target checks but the top's utilization (36.1% against 50%, the same band).
+- The project's own checks pass on the same layouts: flat timing of both netlists at every mode and corner, the clock reports, scan shift through every chain, the four-state runs, and the target checks but the top's utilization (36.1% against 50%, the same band). In run R16's `make signoff` the flat-timing fault twin missed one of its three faults; the guard of commit 1639acb catches it, and the flat-timing steps ran again with it (Open).
 
 | target | measured | run |
 |---|---|---|
