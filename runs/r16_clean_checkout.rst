@@ -64,7 +64,16 @@ Built whole on the partition's views from 21:18 to 22:07 UTC.
    levels            the partition's run of this GDS says PASS
    faults            7 of 7 caught; gatesim, crossings, equiv, mutants, coverage, bench, rtl pass
 
-Worst setup path at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``, excerpt): the queue's occupancy count, from the command address register through the register file's decode (``u_regs/_0553_``, an ``sg13g2_or3_2`` driving about 196 fF) into the queue's count logic; the top's registers now sit 0.28 ns later at the slow corner, which both ends of this path share.
+Worst setup path at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``, excerpt):
+
+.. code-block:: text
+
+   iguazu_ttd   u_regs/command_address[0] (clock pin at 2.6741 ns, Q at 2.9984 ns) into u_queue/occupancy[10]/D
+                arrival 10.6223 ns, required 10.7113 ns (uncertainty 0.260, setup 0.347): slack +0.0889 ns
+   ttd_channel  u_window/bank_data[87] into u_interpolator/g_component[1].g_polyphase[0].c3[18]/D: slack +0.2667 ns
+                (as in run R15)
+
+The top's path is the queue's occupancy count, from the command address register through the register file's decode (``u_regs/_0553_``, an ``sg13g2_or3_2`` driving about 196 fF) into the queue's count logic; the top's registers now sit 0.28 ns later at the slow corner, which both ends of this path share.
 
 Own checks
 ----------
