@@ -8,7 +8,7 @@ Commit cbb6b56 changes, against release 1.0 (run R15):
 - the top's partition clock margin (``PARTITION_CLOCK_MARGIN``), measured again on run R15's extracted layout: 0.40 ns, was run R08's 0.65 ns;
 - flat timing and the clock reports: the standard cells' Liberty is the flow platform's copy, which the flow and sign-off read, and the SDC's port budgets count from the top's own registers, as in sign-off (``mk/timing.mk``, ``scripts/timing_session.tcl``).
 
-Both were measured first on run R15's layouts: with the platform's Liberty and the top's reference, run R15's flat timing read a recovery miss of -0.094 ns at slow (7 endpoints, all into ``u_channel0`` through the reset's one-drive buffers) and a hold miss of -0.019 ns at fast (17 endpoints, the top's input ports into ``u_channel2``); with the kit's newer Liberty (revision 0.1.4) and every level's registers as the reference it had read -0.189 ns and -0.037 ns.
+The changes were measured first on run R15's layouts: with the platform's Liberty and the top's reference, run R15's flat timing read a recovery miss of -0.094 ns at slow (7 endpoints, all into ``u_channel0`` through the reset's one-drive buffers) and a hold miss of -0.019 ns at fast (17 endpoints, the top's input ports into ``u_channel2``); with the kit's newer Liberty (revision 0.1.4) and every level's registers as the reference it had read -0.189 ns and -0.037 ns.
 A trial build of the same commit in another clone, whose build folder began as a copy of run R15's partition, ran the top alone from 20:41 beside it, and its flat timing passed at 21:52; its top databases came out byte for byte equal to run R16's (``6_final.v``, ``6_final.def`` and ``5_route.odb``).
 Threads: four up to the clock tree, eight for routing and finish, eight sign-off jobs; the trial ran beside it at the same counts.
 
@@ -49,7 +49,7 @@ Built whole on the partition's views from 21:18 to 22:07 UTC.
 
    goals             die 6.7647 mm2 (at most 6.6), open under its pending row: the one item not passed
    setup/func/slow   +0.089 ns (u_regs/command_address[0] into u_queue/occupancy[10]); typical +2.797 ns,
-                     fast +3.217 ns; recovery +3.994 ns at slow (run R15: the same register pair, +0.184 ns)
+                     fast +3.217 ns; recovery +3.994 ns at slow
    hold              +0.099 ns slow, +0.088 ns typical, +0.065 ns fast (u_channel1/seg_ready into
                      u_band1/segment_ready)
    clocks            clock slew 96.0 ps at typical; port-register skew 0.164 ns at slow
@@ -73,7 +73,7 @@ Worst setup path at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/se
    ttd_channel  u_window/bank_data[87] into u_interpolator/g_component[1].g_polyphase[0].c3[18]/D: slack +0.2667 ns
                 (as in run R15)
 
-The top's path is the queue's occupancy count, from the command address register through the register file's decode (``u_regs/_0553_``, an ``sg13g2_or3_2`` driving about 196 fF) into the queue's count logic; the top's registers now sit 0.28 ns later at the slow corner, which both ends of this path share.
+The top's path is the queue's occupancy count, from the command address register through the register file's decode into the queue's count logic, the same logic as run R15's worst path (``command_address[1]`` into ``occupancy[9]``, +0.184 ns). The top's registers now sit 0.28 ns later at the slow corner, which both ends of the path share; what took the other 0.095 ns (the placement around the resized reset buffers, or the 210 fewer hold buffers) was not traced.
 
 Own checks
 ----------
