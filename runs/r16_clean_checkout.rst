@@ -73,7 +73,7 @@ Worst setup path at the slow corner (sign-off's ``timing/func/slow_1p08V_125C/se
    ttd_channel  u_window/bank_data[87] into u_interpolator/g_component[1].g_polyphase[0].c3[18]/D: slack +0.2667 ns
                 (as in run R15)
 
-The top's path is the queue's occupancy count, from the command address register through the register file's decode into the queue's count logic, the same logic as run R15's worst path (``command_address[1]`` into ``occupancy[9]``, +0.184 ns). The top's registers now sit 0.28 ns later at the slow corner, which both ends of the path share; what took the other 0.095 ns (the placement around the resized reset buffers, or the 210 fewer hold buffers) was not traced.
+The top's path is the queue's occupancy count, from the command address register through the register file's decode into the queue's count logic, the same logic as run R15's worst path (``command_address[1]`` into ``occupancy[9]``, +0.184 ns). The top's registers now sit 0.28 ns later at the slow corner, which both ends of the path share. Against run R15's path, the register file's decode from the register's output to ``u_regs/_0553_`` takes 2.54 ns against 2.07 ns (a ``sg13g2_buf_1`` fan-out buffer driving 130 fF and the ``sg13g2_or3_2`` driving 190 fF, as in run R15, with longer wires), and the queue's count logic after it 4.17 ns against 4.50 ns: the placement of the two modules moved, and the decode's weak drivers on loads near 200 fF are what this path spends.
 
 Own checks
 ----------
