@@ -21,7 +21,7 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
   flow/common/routing_layers.tcl flow/common/rows.tcl flow/common/pin_rows.tcl \
   flow/common/post_floorplan.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl \
   $(sort $(wildcard flow/$(1)/*.tcl))
-place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl \
+place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl flow/common/reset_drive.tcl \
   flow/common/check_legal.tcl
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_reach.tcl flow/common/macro_clock.tcl \
   flow/common/partition_clock.tcl
@@ -95,9 +95,12 @@ finish-ttd_channel: route-ttd_channel $(call fill_config,ttd_channel)
 # read the platform's table instead.
 # The cover obstructions of Metal2, Metal3 and Metal5 are clipped to the
 # partition's outline, and the few shapes that reach past it are added back
-# from its GDS (scripts/clip_abstract.py).
+# from its GDS (scripts/clip_abstract.py). Metal5's ends below the corridor
+# that the partition leaves the top along its north edge; the script fails
+# if the partition's GDS holds any Metal5 shape, fill included, in it.
 PARTITION_VIEWS := $(call RESULTS,ttd_channel)
-ABSTRACT_CLIPPED_LAYERS := Metal2 Metal3 Metal5
+PARTITION_CORRIDOR := $(shell sed -n 's/^export PARTITION_CORRIDOR *= *//p' flow/common/outline.mk)
+ABSTRACT_CLIPPED_LAYERS := Metal2 Metal3 Metal5:$(PARTITION_CORRIDOR)
 abstract-ttd_channel: finish-ttd_channel
 	@if [ ! -f $(PARTITION_VIEWS)/ttd_channel_typ.lib ] || [ $(PARTITION_VIEWS)/6_final.odb -nt $(PARTITION_VIEWS)/ttd_channel_typ.lib ]; then \
 	  for corner in slow fast typ; do \
@@ -159,7 +162,7 @@ ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
 # platform's, run R12's rounds drew fill on TopMetal1 and TopMetal2 in the
 # partition and on TopMetal2 at the top.
 eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
-  checksum=$$({ cat flow/common/eco.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
+  checksum=$$({ cat flow/common/eco.tcl flow/common/corridor_fill.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
   if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && [ "$$checksum" = "$$(cat $$stamp)" ]; then \
     echo "$(1): ECO done on this routed database"; \
   else \
@@ -244,6 +247,15 @@ picture: finish-iguazu_ttd
 	openroad -no_init -python -exit scripts/floorplan_picture.py boxes $(call RESULTS,iguazu_ttd)/6_final.odb \
 	  $(call RESULTS,ttd_channel)/6_final.odb $(PICTURE_BOXES)
 	$(PYTHON_EXE) scripts/floorplan_picture.py render $(PICTURE_BOXES) doc/layout.png 1000
+
+# TRACK BUDGET
+# Horizontal tracks against the nets that must cross, at cuts across the
+# top's placement (scripts/track_budget.py).
+.PHONY: track-budget
+track-budget: place-iguazu_ttd
+	openroad -python -threads 1 -exit scripts/track_budget.py $(call RESULTS,iguazu_ttd)/3_place.odb \
+	  --csv $(BUILD)/iguazu_ttd/track_budget.csv 2>&1 | tee $(BUILD)/iguazu_ttd/track_budget.txt
+	grep -q '^WORST cut' $(BUILD)/iguazu_ttd/track_budget.txt
 
 # SIGN-OFF
 # `make signoff` builds both levels to GDS, runs `signoff run` on each, the

@@ -17,7 +17,12 @@ merged GDS). Each piece of a named layer's drawn shapes that lies outside
 the outline in the block's GDS is therefore added back as an obstruction of
 its own.
 
-usage: clip_abstract.py LEF GDS LAYER_MAP LAYER...
+A layer named as LAYER:HEIGHT is also left open along the north edge: its
+obstructions end HEIGHT um below the outline's top, where the top routes
+over the block (the partition's corridor). The script fails if the block's
+GDS holds any shape on that layer in the strip, fill included, or if a pin of the LEF does.
+
+usage: clip_abstract.py LEF GDS LAYER_MAP LAYER[:HEIGHT]...
 The LEF is rewritten in place. The script fails if the LEF has no SIZE, no
 OBS section, or no obstruction on a named layer, or if the GDS has no cell
 of the LEF's macro or a layer is missing from the layer map.
@@ -71,6 +76,31 @@ def shapes_outside(gds_path, macro, width, height, layers):
     return pieces
 
 
+def all_purposes(map_path, name):
+    """GDS layer and datatype of every purpose of a layer (drawing, pin, fill)."""
+    found = set()
+    for line in open(map_path):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == name:
+            found.add((int(fields[2]), int(fields[3])))
+    return sorted(found)
+
+
+def shapes_in_strip(gds_path, macro, width, bottom, top, purposes):
+    """Number of shapes, of any of the given layer purposes, that reach into a strip."""
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    cell = layout.cell(macro)
+    dbu = layout.dbu
+    strip = kdb.Box(0, round(bottom / dbu) + 1, round(width / dbu), round(top / dbu))
+    count = 0
+    for number, datatype in purposes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            count += kdb.Region(cell.begin_shapes_rec_overlapping(index, strip)).count()
+    return count
+
+
 def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
@@ -78,7 +108,14 @@ def number(value):
 def main():
     if len(sys.argv) < 5:
         sys.exit(__doc__)
-    path, gds_path, map_path, layers = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
+    path, gds_path, map_path = sys.argv[1], sys.argv[2], sys.argv[3]
+    layers = set()
+    open_strips = {}
+    for item in sys.argv[4:]:
+        name, _, strip = item.partition(":")
+        layers.add(name)
+        if strip:
+            open_strips[name] = float(strip)
     text = open(path).read().split("\n")
     size = None
     macro = None
@@ -93,11 +130,27 @@ def main():
     if size is None or macro is None:
         sys.exit(f"FAIL {path}: no MACRO or SIZE")
     width, height = size
-    outside = shapes_outside(gds_path, macro, width, height, drawing_layers(map_path, layers))
+    drawn = drawing_layers(map_path, layers)
+    outside = shapes_outside(gds_path, macro, width, height, drawn)
+    for name, strip in open_strips.items():
+        count = shapes_in_strip(gds_path, macro, width, height - strip, height, all_purposes(map_path, name))
+        if count:
+            sys.exit(f"FAIL {gds_path}: {count} shape(s) on {name} in the open strip above y = {height - strip:g} um")
 
     in_obs = False
     seen_obs = False
     layer = None
+    pin_layer = None
+    for line in text:
+        stripped = line.strip()
+        if stripped.startswith("LAYER"):
+            pin_layer = stripped.split()[1]
+        elif stripped == "OBS":
+            break
+        elif stripped.startswith("RECT") and pin_layer in open_strips:
+            y1 = float(stripped.rstrip(";").split()[4])
+            if y1 > height - open_strips[pin_layer]:
+                sys.exit(f"FAIL {path}: a pin shape on {pin_layer} reaches into the open strip ({stripped})")
     clipped = {}
     added = {}
     out = []
@@ -112,7 +165,7 @@ def main():
         elif in_obs and stripped.startswith("RECT") and layer in layers:
             values = [float(v) for v in stripped.rstrip(";").split()[1:5]]
             x0, y0, x1, y1 = values
-            new = [max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)]
+            new = [max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height - open_strips.get(layer, 0.0))]
             if new[0] >= new[2] or new[1] >= new[3]:
                 sys.exit(f"FAIL {path}: obstruction {values} on {layer} lies outside the outline")
             indent = line[: len(line) - len(line.lstrip())]
@@ -131,7 +184,8 @@ def main():
         sys.exit(f"FAIL {path}: no obstruction on {', '.join(missing)}")
     open(path, "w").write("\n".join(out))
     for name in sorted(clipped):
-        print(f"{path}: {clipped[name]} obstruction(s) on {name} clipped to 0 0 {width:g} {height:g}, "
+        print(f"{path}: {clipped[name]} obstruction(s) on {name} clipped to 0 0 {width:g} "
+              f"{height - open_strips.get(name, 0.0):g}, "
               f"{len(added[name])} shape(s) outside the outline added")
 
 

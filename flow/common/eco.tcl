@@ -455,6 +455,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 density_fill -rules $::env(FILL_CONFIG)
+source $::env(FLOW_COMMON)/corridor_fill.tcl
 puts "ECO: [llength [$block getFills]] metal fill shapes"
 
 estimate_parasitics -global_routing

@@ -12,6 +12,7 @@ foreach fill [$block getFills] {
   incr fills
 }
 density_fill -rules $::env(FILL_CONFIG)
+source $::env(FLOW_COMMON)/corridor_fill.tcl
 puts "Refill: removed $fills metal fill shapes, drew [llength [$block getFills]]"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "Refill complete"

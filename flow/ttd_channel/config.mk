@@ -23,9 +23,17 @@ export MAX_ROUTING_LAYER = Metal5
 # HOOKS
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_COMMON)/check_macros.tcl
-export POST_PDN_TCL = $(FLOW_COMMON)/check_supplies.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+# The corridor along the north edge takes no fill on this layer
+# (flow/common/corridor_fill.tcl).
+export CORRIDOR_LAYER = Metal5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+# The reset's fan-out from the rst_n port is sized until no edge in it is
+# slower than RESET_DRIVE_SLEW at the slow corner (flow/common/reset_drive.tcl).
+export RESET_DRIVE_PORT = rst_n
+export RESET_DRIVE_SLEW = 0.3
+export RESET_DRIVE_ROUNDS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 

@@ -9,12 +9,17 @@
 # flat timing, which sees the slow edge enter the partition, read a recovery
 # miss of 0.094 ns that the view did not show.
 #
+# Inside a partition the reset enters at its rst_n port and reached the
+# registers through a chain of one-drive buffers: 3.4 ns from u_channel0/rst_n
+# on run R16's worst recovery path.
+#
 # Here every buffer of the reset's fan-out tree whose output edge at the slow
 # corner is slower than RESET_DRIVE_SLEW (ns) is sized up, one drive strength
 # a round, from the root down, until none is or RESET_DRIVE_ROUNDS have run.
-# The tree's roots are found from the reset pins of the instances of
-# RESET_DRIVE_MASTER (RESET_DRIVE_PIN): back through buffers to the first
-# cell that is not one.
+# At the top the tree's roots are found from the reset pins of the instances
+# of RESET_DRIVE_MASTER (RESET_DRIVE_PIN): back through buffers to the first
+# cell that is not one. In a partition the root is the input port
+# RESET_DRIVE_PORT.
 set block [ord::get_db_block]
 set ::reset_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -33,7 +38,15 @@ proc reset_driver {net} {
 
 # The roots: the first cells ahead of the reset pins that are not buffers.
 set roots {}
-foreach inst [$block getInsts] {
+set root_nets {}
+if {[info exists ::env(RESET_DRIVE_PORT)]} {
+  set bterm [$block findBTerm $::env(RESET_DRIVE_PORT)]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 943 "No port $::env(RESET_DRIVE_PORT) with a net for the reset drive"
+  }
+  lappend root_nets [$bterm getNet]
+}
+foreach inst [expr {[info exists ::env(RESET_DRIVE_MASTER)] ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] getName] ne $::env(RESET_DRIVE_MASTER)} continue
   set iterm [$inst findITerm $::env(RESET_DRIVE_PIN)]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -48,14 +61,23 @@ foreach inst [$block getInsts] {
   }
   dict set roots [$driver getName] $driver
 }
-if {![dict size $roots]} {
-  utl::error FLW 942 "No instance of $::env(RESET_DRIVE_MASTER) found for the reset drive"
+if {![dict size $roots] && ![llength $root_nets]} {
+  utl::error FLW 942 "No reset root found: set RESET_DRIVE_MASTER and RESET_DRIVE_PIN, or RESET_DRIVE_PORT"
 }
 
 # The tree: every buffer reached from a root's outputs through buffers, in
 # breadth-first order.
 set tree {}
 set front [dict values $roots]
+foreach net $root_nets {
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {[$load isInputSignal] && [reset_is_buffer $load_inst] && ![dict exists $tree [$load_inst getName]]} {
+      dict set tree [$load_inst getName] $load_inst
+      lappend front $load_inst
+    }
+  }
+}
 while {[llength $front]} {
   set next {}
   foreach inst $front {
@@ -72,7 +94,11 @@ while {[llength $front]} {
   }
   set front $next
 }
-puts "Reset drive: [dict size $roots] roots ([join [dict keys $roots] {, }]), [dict size $tree] buffers in the tree"
+set root_names [concat [dict keys $roots] [lmap net $root_nets {$net getName}]]
+puts "Reset drive: [llength $root_names] roots ([join $root_names {, }]), [dict size $tree] buffers in the tree"
+if {![dict size $tree]} {
+  utl::error FLW 944 "The reset drive found no buffer in the reset's fan-out"
+}
 
 proc reset_slowest {names} {
   set worst 0.0
