@@ -126,8 +126,19 @@ def partitions_by_index(macros):
     return found
 
 
+def partition_corridor_um():
+    """Height of the corridor that the partitions leave the top along their north edge (flow/common/outline.mk)."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common", "outline.mk")
+    for line in open(path):
+        match = re.match(r"export\s+PARTITION_CORRIDOR\s*=\s*([\d.]+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    raise SystemExit(f"FAIL {path}: no PARTITION_CORRIDOR")
+
+
 def check_channels(block, partitions, limit, report):
-    """Channels between partitions stay narrow and hold none of the top's rows, cells or wires."""
+    """Channels between partitions stay narrow and hold none of the top's rows or cells, and no wire
+    below the partitions' corridor, where the top's nets cross the channels and drop into the corridor."""
     ordered = [partitions[index] for index in sorted(partitions)]
     for west, east in zip(ordered, ordered[1:]):
         west_box, east_box = box(west.getBBox()), box(east.getBBox())
@@ -136,9 +147,10 @@ def check_channels(block, partitions, limit, report):
         channel = (west_box[2], max(west_box[1], east_box[1]), east_box[0], min(west_box[3], east_box[3]))
         rows = [row.getName() for row in block.getRows() if overlap(box(row.getBBox()), channel)]
         cells = [inst.getName() for inst in block.getInsts() if is_logic_cell(inst.getMaster()) and overlap(box(inst.getBBox()), channel)]
-        wires = signal_wires_inside(block, channel)
+        corridor = round(partition_corridor_um() * block.getDbUnitsPerMicron())
+        wires = signal_wires_inside(block, (channel[0], channel[1], channel[2], channel[3] - corridor))
         report.check(f"channel keep-out {west.getName()} to {east.getName()}", not rows and not cells and not wires,
-                     f"{len(rows)} rows, {len(cells)} cells, {wires} signal wire segments inside")
+                     f"{len(rows)} rows, {len(cells)} cells, {wires} signal wire segments below the corridor")
 
 
 def signal_wires_inside(block, area):

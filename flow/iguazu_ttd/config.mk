@@ -24,16 +24,22 @@ endif
 
 # FLOORPLAN
 include $(PROJECT_ROOT)/flow/common/outline.mk
-# The top stands the four partitions in a row, 42 sites apart and from the
-# west and east edges, over 6 rows for the south port buffers, then leaves
-# 4 rows, a 70-row band for its own logic and 5 rows along the north edge.
-# The band's height is set by the east-west buses that pass the queue macros,
-# not by its logic: bands of 53 and 58 rows overflowed global routing there
-# in every floorplan that run R12 tried (runs/r12_new_outline.rst).
-export PARTITION_SPACING = 20.16
+# The top stands the four partitions in a row, 21 sites apart and from the
+# west and east edges, over 6 rows for the south port buffers. Above them a
+# routing strip of BAND_GAP um holds no rows (flow/iguazu_ttd/rows.tcl),
+# then a 54-row band holds the top's own logic and 5 rows run along the
+# north edge. The east-west buses that pass the queue macros set the height
+# above the partitions: they run in the band's rows, in the strip, in the
+# partitions' corridor (PARTITION_CORRIDOR, flow/common/outline.mk) and on
+# Metal5 over the macros (runs/r17_area_recovery.rst;
+# scripts/track_budget.py counts them). The specification's die area and
+# aspect ratio bound the height (at most 6.6 mm2, 1.6:1 within 0.05), and
+# the top's logic at 50% of its rows bounds the rows, so the rows not needed
+# for logic form the strip.
+export PARTITION_SPACING = 10.08
 export SOUTH_STRIP = 22.68
-export BAND_GAP = 15.12
-export BAND_HEIGHT = 264.6
+export BAND_GAP = 37.8
+export BAND_HEIGHT = 204.12
 export NORTH_STRIP = 18.9
 export TOP_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 5 * $(PARTITION_SPACING) + 4 * $(PARTITION_WIDTH) }')
 export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SOUTH_STRIP) + $(PARTITION_HEIGHT) + $(BAND_GAP) + $(BAND_HEIGHT) + $(NORTH_STRIP) }')
