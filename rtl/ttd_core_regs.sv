@@ -51,6 +51,7 @@ module ttd_core_regs (
   logic         command_pending;
   logic         command_write;
   logic [5:0]   command_address;
+  logic         command_is_cmd;     // command_address == ADDRESS_CMD
   logic [127:0] command_data;
   logic [31:0]  word;
   logic         write_strobe;
@@ -87,12 +88,14 @@ module ttd_core_regs (
       command_pending <= 1'b0;
       command_write   <= 1'b0;
       command_address <= '0;
+      command_is_cmd  <= 1'b0;
       command_data    <= '0;
     end else begin
       command_pending <= request_start;
       if (request_start) begin
         command_write   <= request_write;
         command_address <= request_address;
+        command_is_cmd  <= request_address == ADDRESS_CMD;
         command_data    <= request_data;
       end
     end
@@ -101,7 +104,8 @@ module ttd_core_regs (
   // COMMAND DECODE
   assign word           = command_data[127:96];
   assign write_strobe   = command_pending & command_write;
-  assign command_strobe = write_strobe & (command_address == ADDRESS_CMD);
+  // The command address is decoded as it is captured, since stop reaches the queue's occupancy update in the same clock
+  assign command_strobe = write_strobe & command_is_cmd;
   assign flags_strobe   = write_strobe & (command_address == ADDRESS_FLAGS);
 
   // STOP wins over ARM of the same channel
