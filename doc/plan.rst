@@ -376,11 +376,12 @@ Reset distribution
 The synchronized core reset reaches every register of the top and the ``rst_n`` pin of each partition, where the partition's timing view gives its recovery budget as one number, taken at the sharp edge of the partition's own input driver.
 The flow's placement repair builds the reset's fan-out from the smallest buffers that its slew and capacitance limits allow.
 In run R15 two ``sg13g2_buf_1`` drove 230 and 248 fF with edges of 1.5 ns, 2.7 ns of the 4.1 ns from the synchronizer to ``u_channel0/rst_n``, and flat timing, which sees that slow edge enter the partition, read a recovery miss of 0.094 ns at ``u_channel0``'s registers that the top's sign-off, on the view, did not show.
-After the placement repair the top now sizes every buffer of the reset's fan-out tree whose output edge at the slow corner is slower than 0.3 ns up by one drive strength a round, from the root down, until none is (``flow/iguazu_ttd/reset_drive.tcl``).
-The tree holds 356 buffers; 222 are sized up in three rounds, and the slowest edge falls from 1.89 to 0.30 ns at placement.
-Inside a partition the reset still runs through a chain of one-drive buffers from the flow's repair; the partition's own sign-off times it against its view of ``rst_n``, and flat timing times the whole path.
+After the placement repair the top now sizes every buffer of the reset's fan-out tree whose output edge at the slow corner is slower than 0.3 ns up by one drive strength a round, from the root down, until none is (``flow/common/reset_drive.tcl``).
+The tree holds 356 buffers; 222 are sized up in three rounds, and the slowest edge falls from 1.89 to 0.30 ns at placement (run R16).
+Inside a partition the reset ran through a chain of one-drive buffers from the flow's repair, 3.4 ns from ``u_channel0/rst_n`` on run R16's worst recovery path.
+The partition now sizes its tree from its ``rst_n`` port the same way: 280 buffers, 145 sized up in two rounds, slowest edge 1.05 ns before and 0.30 ns after at placement (run R17).
 
-``ring_clk`` has its own small tree at the west end of the band.
+``ring_clk`` enters on the west edge and has its own small tree, which reaches the ring slave and the register file's ring side beside the queue macros' east end, about 1.5 mm from the pin; its paths have 25 ns budgets in a 50 ns period.
 
 Size
 ----
@@ -409,18 +410,24 @@ The beam output is unchanged cycle for cycle and the latency stays 18 clocks (te
 Floorplan
 ---------
 
-The die is 3,326.4 x 2,033.64 um (1.64:1, 6.76 mm2).
-The partitions are sized from the measured logic at 52% of their free area; the top's band is sized by the east-west buses that must pass its queue macros, which a band at 50% of the top's logic cannot route (below, and ``runs/r12_new_outline.rst``).
+The die is 3,276.0 x 1,995.84 um (1.64:1, 6.54 mm2).
+The partitions are sized from the measured logic at 52% of their free area.
+Above them the specification's die area (at most 6.6 mm2) and aspect ratio (1.6:1, read within 0.05) bound the height to about 1,985 to 2,015 um, and the top's logic at 50% of its rows bounds the rows; the east-west buses that pass the queue macros need more tracks than those rows give, so the top's area above the partitions that its logic does not need is a routing strip without rows, and the partitions leave the top a corridor on Metal5 along their north edge (below, and ``runs/r17_area_recovery.rst``).
 
-- The four partitions (806.4 x 1,712.34 um each, all R0, channel 0 in the west) stand in a row along the south edge, 20.16 um apart and 20.16 um from the west and east edges, over a 22.68 um strip for the south port buffers.
+- The four partitions (806.4 x 1,712.34 um each, all R0, channel 0 in the west) stand in a row along the south edge, 10.08 um apart and 10.08 um from the west and east edges, over a 22.68 um strip for the south port buffers.
   Each takes its channel straight from the south pins below it and sends its samples straight north.
-- A band of 264.6 um above them (after a 15.12 um gap) runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
-  Each partition's band registers (``u_bandK``) sit in the lowest 9 rows of the band above it, so that no top signal runs in the channels between partitions.
+- Each partition draws nothing on Metal5 in its top 117.6 um (the corridor, 280 tracks), and its abstract leaves that strip open, so the top's nets cross the partitions there.
+  The channels between the partitions hold no top cell and no top wire below the corridor; level with it they are open on every layer, so that nets cross them along the corridor and drop from the band into it, since over the partitions the corridor has no vertical layer but TopMetal1.
+  The side margins hold no top cell and are not obstructed, so the top's nets may drop into the corridor there too.
+- A routing strip of 30.24 um without rows runs the width of the die above the partitions, with no cell pins to take its tracks.
+- A band of 211.68 um (56 rows) above it runs the width of the die and holds all the top's own logic, with an 18.9 um strip along the north edge.
+  The north strip has no rows over the queue macros' width: no Metal4 strap crosses the macros, so those rows' rails would be fed only from the macros' ends, 1.4 mm apart.
+  Each partition's band registers (``u_bandK``) sit in the lowest 9 rows of the band above it.
 - The two queue macros stand side by side along the band's north edge with their pins facing down, 120 um from the band's west end.
-  The ring slave, the register file, the time base and the queue's control, which push into the queue and whose ports are on the west edge, sit under and beside them, and the queue's read data leave along the band to every partition's band registers.
+  The ring slave, the register file, the time base and the queue's control, which push into the queue and whose ports are on the west edge, sit beside their east end, and the queue's read data leave along the band to every partition's band registers.
 - The beam unit has a region of 1,100 um of the band's height, ending 150 um short of its east end, with the ``beam_out`` pins above its middle.
   Its adder and multipliers therefore stay together, with the applied gain copied into a register of its own beside the multipliers.
-- The through bus's first stage sits in the 120 um margin by the west pins, and its second stage in the last 150 um of the band by the east pins, so the bus crosses the band once, between its stages, in one clock.
+- The through bus's first stage sits in the 120 um margin by the west pins, and its second stage in the last 150 um of the band by the east pins, so the bus crosses the die once, between its stages, in one clock, in the band, the strip or the corridor.
 - Inside a partition the macros keep their drawn orientation (R0 or MX), so that their Metal4 supply bars stay vertical and Metal5 straps cross them.
   From south to north: a south band of 41.58 um (input register, bank 0 access), bank 0 in R0 with pins down, bank 1 in MX with pins up, a middle band of 63.2 um (banks 1 and 2 access), bank 2 in R0, bank 3 in MX, and a north band of 728.48 um (bank 3 access, window, Farrow units, trajectory, segment register, output register).
   Strips of 60 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands.
@@ -433,10 +440,10 @@ Sizes are derived as follows.
   The rows beside the banks count as free area, as they do in the specification's die-area limit, although the strips' blockages keep cells out of them; on the rows that take cells the logic fills about 59%.
 - Partition width: the macro width of 685.49 um plus two strips sized by their tracks (below), 806.4 um in all (1,680 sites).
   The height follows from the area: 453 rows of 3.78 um, 1,712.34 um, which gives 51.9% of 749,500 um2 and 1,380,830 um2 of die, within the specification's 1,395,000 um2.
-- Band: 70 rows (264.6 um). The top's synthesized logic (285,068 um2, run R12) takes about 35% of the top's rows, against the 50% target, and the die is 6.76 mm2 against the specification's 6.6 mm2.
-  Both misses come from the band's height, which the east-west buses set (below).
-- Die: four partitions and five 20.16 um gaps give 3,326.4 um; 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 um give 2,033.64 um.
-- The outline of runs R03 to R11 (811.2 x 1,731.24 um partitions, 63 um strips, a 302.4 um band with the queue macros in its centre) held 50.4% in the partition and 30.5% in the band (run R11), and was replaced.
+- Die width: four partitions and five 10.08 um gaps give 3,276.0 um. At 3,300 um or more no height meets both the die-area limit and the aspect ratio; the 20.16 um gaps of runs R12 to R16 gave 3,326.4 um.
+- Die height: the area limit allows at most 2,014.6 um at this width and the aspect ratio at least 1,985.5 um; 22.68 + 1,712.34 + 30.24 + 211.68 + 18.9 um give 1,995.84 um.
+- Rows: the top's synthesized logic (about 290,000 um2, run R16) at 50% needs about 580,000 um2 of rows. The band's 56 rows, the south strip's 6 and the north strip's 5 beside the queue macros give 573,600 um2 (run R17's placement); the 8 rows' height that remains is the routing strip.
+- The outline of runs R12 to R16 (a 70-row band over a 4-row gap, 20.16 um gaps) held 36.1% of its rows and 6.76 mm2 (run R16); the outline of runs R03 to R11 (811.2 x 1,731.24 um partitions, a 302.4 um band with the queue macros in its centre) held 30.5% (run R11).
 
 Vertical buses in the partition's strips (global-routing tracks per strip, 0.48 um pitch, half of Metal2 and 85% of Metal4 given to global routing):
 
@@ -452,21 +459,36 @@ nets across banks 2 and 3                   264         264         run R12's cl
 Strips of 50.4 um overflowed global routing 2,061 times beside banks 2 and 3 (run R12).
 Giving global routing 80% of Metal2 removed the overflow, but detailed routing then took long detours through the crowded bands and sign-off read -0.761 ns of setup (run R12), so the strips are 60 um with the platform's share.
 
-East-west buses in the top's band, at a cross-section beside the queue macros (run R12's placements):
+East-west buses above the partitions (``scripts/track_budget.py``, which counts at cuts across the die the nets whose pins lie on both sides and the horizontal tracks that global routing has there; ``make track-budget`` runs it on the top's placement):
 
-- The nets that must pass are the through bus (144), the segment data to every band register (128), the samples of the partitions west of the beam unit (up to 146), the queue's write data and addresses along the macros (80), and the control ring's and register file's own wiring: 450 to 600 nets at the cross-sections that the placements showed, with many multi-pin nets crossing more than once.
-- Global routing gives a horizontal gcell row of 7.2 um about 30 tracks on Metal3 and Metal5 together, and 16 where the queue macros block Metal3.
-- With a band of 53 rows (the 50% band) and of 58 rows (the tallest within the specification's die area), every gcell row beside the macros was full and global routing overflowed 12,885 and 6,387 times between x = 400 and 1,600 um, spilling onto the partitions, where no horizontal layer is free (run R12).
-  Splitting the queue macros between the band's ends relieved the cross-section but spread the queue's control between them, and its occupancy update missed setup by 22 ns at placement.
-  The 70-row band adds about 190 tracks to each cross-section.
+- The nets that must pass are the through bus (144), the segment data to every band register (128), the samples of the partitions west of the beam unit (up to 146), the queue's write and read data along the macros (about 110) and the control ring's and register file's own wiring: 470 to 610 nets at every cut between the queue macros and the beam unit.
+- Global routing gets 85% of Metal3's tracks and all of Metal5's at the top (``flow/iguazu_ttd/route_capacity.tcl``), since it counts Metal5 short where Metal4 is obstructed; the budget below uses the same shares.
+- The queue macros obstruct Metal1 to Metal4, so beside them only the rows below them carry Metal3, and global routing gives Metal5 over them, as over the partitions' corridor (both where Metal4 below is obstructed), 7 tracks in a 7.2 um gcell of the 17 there (run R17's congestion reports), against 16 to 17 in the band.
+- The worst cut lies 150 um inside the queue macros' east end, beside the control logic that gathers there. Demand against supply there, and the global route's overflow:
+
+  ====================================================  ======  ======  =====  ==========================
+  outline                                               demand  supply  ratio  global route
+  ====================================================  ======  ======  =====  ==========================
+  70-row band, no corridor (run R16)                    515     712     0.72   0 overflow
+  53-row band with the corridor (run R17)               520     629     0.83   38 overflow
+  55-row band with the corridor (run R17)               516     662     0.78   11 overflow
+  56-row band with the corridor (run R17)               518     678     0.76   0 overflow
+  54-row band, 37.8 um strip, corridor (run R17)        518     745     0.70   0 overflow
+  56-row band, 30.24 um strip, corridor (this outline)  529     759     0.70   0 overflow
+  ====================================================  ======  ======  =====  ==========================
+
+- The last two rows are the placements of run R17's trials on the rebuilt partition's views; the last has no rows north of the queue macros, where the 54-row one still had them.
+- Without the corridor a band of 53 rows overflowed 12,885 times (run R12) and, with the band's Metal5 straps thinned to 7% of its tracks, 4,213 times after 25 rounds (run R17); 58 rows overflowed 6,387 times (run R12).
+  Splitting the queue macros between the band's ends relieved the cut but spread the queue's control between them, and its occupancy update missed setup by 22 ns at placement (run R12).
 
 Power and layers
 ----------------
 
-- Partition: Metal1 rails, Metal4 straps over the logic bands and side strips, and Metal5 straps across the whole partition.
+- Partition: Metal1 rails, Metal4 straps over the logic bands and side strips, and Metal5 straps across the whole partition but its corridor.
   The Metal5 straps cross the macros' vertical Metal4 bars (``VDD!``, ``VDDARRAY!``, ``VSS!``) and are the partition's supply pins.
-  Signals route on Metal1 to Metal5.
-- Top: Metal1 rails, Metal4 and Metal5 straps in the band, and TopMetal1 straps over the whole die joining the partitions' Metal5 pins.
+  Signals route on Metal1 to Metal5; in the corridor (the top 117.6 um) the partition draws nothing on Metal5, neither strap, via, wire nor fill, and the logic there is fed by the Metal4 straps from the last strap pair below (``flow/ttd_channel/post_pdn.tcl``, ``flow/common/corridor_fill.tcl``; ``scripts/clip_abstract.py`` fails the abstract if the partition's GDS holds a Metal5 shape there).
+- Top: Metal1 rails, Metal4 straps in the band, Metal5 straps of 2 um every 80.64 um (7% of the band's Metal5 tracks, the one horizontal layer over the queue macros), and TopMetal1 straps over the whole die joining the partitions' Metal5 pins.
+  The queue macros' supply bars are 47 um tall, shorter than that pitch, so each macro meets one strap pair only while the macros' south edge lies between about 1,813.7 and 1,858.8 um; the floorplan stage runs the grid's connectivity check on each supply net (``flow/common/check_supplies.tcl``), and sign-off's ``grid`` and ``ir`` checks read the macros' pins.
   The chip's TopMetal2 grid lands on our TopMetal1; nothing is drawn on TopMetal2.
 - The 3% static drop is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
 

@@ -27,7 +27,7 @@ include $(PROJECT_ROOT)/flow/common/outline.mk
 # The top stands the four partitions in a row, 21 sites apart and from the
 # west and east edges, over 6 rows for the south port buffers. Above them a
 # routing strip of BAND_GAP um holds no rows (flow/iguazu_ttd/rows.tcl),
-# then a 54-row band holds the top's own logic and 5 rows run along the
+# then a 56-row band holds the top's own logic and 5 rows run along the
 # north edge. The east-west buses that pass the queue macros set the height
 # above the partitions: they run in the band's rows, in the strip, in the
 # partitions' corridor (PARTITION_CORRIDOR, flow/common/outline.mk) and on
@@ -38,8 +38,8 @@ include $(PROJECT_ROOT)/flow/common/outline.mk
 # for logic form the strip.
 export PARTITION_SPACING = 10.08
 export SOUTH_STRIP = 22.68
-export BAND_GAP = 37.8
-export BAND_HEIGHT = 204.12
+export BAND_GAP = 30.24
+export BAND_HEIGHT = 211.68
 export NORTH_STRIP = 18.9
 export TOP_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 5 * $(PARTITION_SPACING) + 4 * $(PARTITION_WIDTH) }')
 export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SOUTH_STRIP) + $(PARTITION_HEIGHT) + $(BAND_GAP) + $(BAND_HEIGHT) + $(NORTH_STRIP) }')
