@@ -195,8 +195,12 @@ floorplan-iguazu_ttd place-iguazu_ttd cts-iguazu_ttd: %-iguazu_ttd: abstract-ttd
 	done
 	$(call ORFS,iguazu_ttd) $*
 
+# The top's detailed route repairs no antennas itself; the ECO round does,
+# on the routed database. In run R17 the flow's repair put 3,449 violations
+# back into the routed top, and the router's next pass stopped for over 20
+# minutes in one worker's design-rule setup at 91 violations.
 route-iguazu_ttd: cts-iguazu_ttd
-	$(call ORFS,iguazu_ttd) route NUM_CORES=$(ROUTE_THREADS)
+	$(call ORFS,iguazu_ttd) route NUM_CORES=$(ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 finish-iguazu_ttd: route-iguazu_ttd $(call fill_config,iguazu_ttd)
 	$(call finish,iguazu_ttd)
