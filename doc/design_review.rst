@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it and were given only the requirements and the plan.
 Each row below is a fault that a worked case showed, with the fix that the specification now carries and the test or run that covers it.
 A later review of the plan added rows P1 to P4, and a review of the changed floorplan rows F1 to F6.
-That review read a plan with 787.2 um partitions and a 200.34 um band; the outline that was built (806.4 um partitions, a 264.6 um band) followed from its findings F1 and F4 and from run R12's routes, and has not been reviewed again.
+That review read a plan with 787.2 um partitions and a 200.34 um band; the outline built in runs R12 to R16 (806.4 um partitions, a 264.6 um band) followed from its findings F1 and F4 and from run R12's routes.
+The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip and a 54-row band) was reviewed again by a reviewer who had no part in it and was given the requirements and the changed plan, which added rows G1 to G8; the built outline has a 56-row band over a 30.24 um strip and no rows north of the queue macros, after findings G1 and G3.
 "Covered by" names the check as it stands in the repository; a row whose check has not run yet says so.
 
 .. list-table::
@@ -84,8 +85,8 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
    * - F1
      - The band's 49.8% counts the 22.68 um south strip, which lies 1,770 um from the band and holds only the south port buffers; on the rows of the gap, the band and the north strip the top's logic takes 57.3%, and west of the beam region, where the ring slave, the register file, the time base, the queue's control and the first through-bus stage must fit, about 169,000 um2 remain.
      - serious
-     - The target counts every row of the top, as the specification's die-area limit for the top does. The band of 53 rows then failed global routing for want of east-west tracks (F4), so the band is 70 rows and the top's logic takes about 35% of its rows, a listed miss.
-     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in runs R15 and R16); run R12's placements and global routes (``runs/r12_new_outline.rst``).
+     - The target counts every row of the top, as the specification's die-area limit for the top does. The band of 53 rows then failed global routing for want of east-west tracks (F4), so runs R12 to R16 built a 70-row band at 36.1%, a listed miss; run R17 gave the east-west buses the partitions' corridor and a routing strip without rows, and the top's logic takes 50.6% of its rows (G1).
+     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in runs R15 and R16, and run again on run R17's layout); run R12's and run R17's placements and global routes (``runs/r12_new_outline.rst``, ``runs/r17_area_recovery.rst``).
    * - F2
      - The partition's 51.9% counts the blocked rows beside the banks; on the rows that take cells the logic fills about 59%.
      - moderate
@@ -99,7 +100,7 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
    * - F4
      - Beside the queue macros only Metal5 passes over them and Metal3 runs below and above them, about 500 to 630 tracks, against about 500 nets that must pass there, the queue's write data and addresses included.
      - moderate
-     - Confirmed by global routing: bands of 53 and 58 rows overflowed 12,885 and 6,387 times beside the macros with the macros at the west end, and splitting the macros between the band's ends spread the queue's control (22 ns of setup missed at placement). The band is 70 rows.
+     - Confirmed by global routing: bands of 53 and 58 rows overflowed 12,885 and 6,387 times beside the macros with the macros at the west end, and splitting the macros between the band's ends spread the queue's control (22 ns of setup missed at placement). Runs R12 to R16 built a 70-row band; run R17 added the partitions' Metal5 corridor and a routing strip, measured by the track budget (``scripts/track_budget.py``).
      - Global-route overflow of run R12's top (``runs/r12_new_outline.rst``).
    * - F5
      - A beam region of the band's full height would cover the band-register rows of partitions 2 and 3.
@@ -111,4 +112,43 @@ That review read a plan with 787.2 um partitions and a 200.34 um band; the outli
      - minor
      - First no change, on the view that one unbuffered segment beside a bank pair drives its loads within the slew limit. Run R12 showed otherwise (357 ps of clock slew at three middle-band registers, port-register skew 0.566 ns), so after the tree the partition now repeats each wire that reaches registers more than 150 um away and moves late branches up the tree (``flow/common/clock_reach.tcl``, ``doc/plan.rst``, Clock plan).
      - Sign-off ``clocks`` at the partition: failed in run R12, passed in runs R14, R15 and R16 (clock slew 119.8 ps at typical, port-register skew 0.392 ns at slow in runs R15 and R16); ``make clock-report-ttd_channel``.
-
+   * - G1
+     - The top's 51% counts the south strip's 6 rows, which take only port buffers 1.7 mm from the band; on the rows the top's logic can reach it takes about 59%, while 18.8 um of the height that the die-area limit allows stayed unused and 10 rows' height went to the strip.
+     - serious
+     - The target counts every row of the top, as for the partition (F1, F2). The band took two of the strip's rows (56 rows over a 30.24 um strip), which puts the top's logic at 50.6% of its rows at placement with the global route still converging; the unused height stays as margin on the die-area limit.
+     - Run R17's trials at global route (``runs/r17_area_recovery.rst``); the target check (``make targets-iguazu_ttd``) on run R17's layout.
+   * - G2
+     - The partition's 51.9% counts the rows under the placement blockages beside the banks; 52% of its placeable rows would take about 110 um more height and put the die near 6.9 mm2.
+     - moderate
+     - No change, as for F2: the specification's die-area limits count those rows, and the two targets cannot both hold on placeable rows at the measured logic. The plan states the 59% on the rows that take cells.
+     - Partition sign-off in run R17 (``routing``, ``placement``, ``slack`` pass).
+   * - G3
+     - No Metal4 strap crosses the queue macros, so rows north of them are fed along 1,492 um of Metal1 rail (about 458 ohm); 0.28 mA in one row there takes the whole 1.5% share.
+     - moderate
+     - Those rows are cut back to the macros' halo (``flow/iguazu_ttd/rows.tcl``); 77 cells had been placed there in the 54-row trial.
+     - Sign-off ``ir`` and ``grid`` at the top in run R17; the floorplan stage's supply check.
+   * - G4
+     - The routing margin rests on global routing getting all of Metal5 and 85% of Metal3, which the plan did not state; a 30% reserve on Metal5 would put the worst cut near 0.84.
+     - moderate
+     - The plan states the shares and why (global routing counts Metal5 at 7 of 17 tracks where Metal4 below is obstructed); the outline is accepted on its detailed route and sign-off, not on its global route alone.
+     - Run R17's top: detailed route to 0 violations in 14 minutes; sign-off of its final database before the ECO round (``slack``, ``routing``, ``drc``; ``runs/r17_area_recovery.rst``).
+   * - G5
+     - The partition clock margin of 0.40 ns was measured on run R15's outline; both levels have changed, and flat hold across the boundary had +0.07 to +0.13 ns after that balance.
+     - moderate
+     - No change before measurement: the margin stays 0.40 ns, and flat timing on run R17's extracted layouts measures the boundary in both directions at both corners.
+     - ``make flat-timing`` and ``make clock-report-iguazu_ttd`` on run R17's layouts: flat hold +0.027 ns at fast across the boundary, boundary registers +0.22 to +0.32 ns after the top's; the margin is listed open in the README.
+   * - G6
+     - The plan put the ``ring_clk`` tree at the band's west end, while the ring slave now sits beside the queue macros' east end, about 1.5 mm from the pin.
+     - minor
+     - The plan now says where the tree runs; its paths have 25 ns budgets.
+     - Sign-off ``slack`` in mode ``func`` for ``ring_clk`` and ``clocks`` at the top in run R17.
+   * - G7
+     - The plan said the side margins carry no top wire, but only the channels between partitions are obstructed.
+     - minor
+     - The plan now says that the side margins hold no cell and are open, so nets may drop into the corridor there.
+     - The target check's channel keep-out (channels only).
+   * - G8
+     - The queue macros' 47 um supply bars meet a Metal5 strap pair of the 80.64 um pitch only while the macros' south edge lies between about 1,813.7 and 1,858.8 um; a band 5 rows taller would leave them unconnected.
+     - minor
+     - The plan states the range; the built outline keeps the macros at 1,839.97 um.
+     - The floorplan stage's connectivity check on each supply net; sign-off ``grid`` and ``ir`` in run R17.

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.1 (commit 1639acb, whose design and flow run R16 built from an empty build folder at commit cbb6b56 and judged; ``runs/r16_clean_checkout.rst``). Release 1.0 (commit 0456ef6, run R15) differs in the top's reset drive and partition clock margin (Clock plan, Reset distribution).
+It describes the main branch as run R17 built it (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution) and the register file's decode at capture. Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -406,6 +406,10 @@ One copy of that register per Farrow unit is the remedy if a later run misses th
 After the freeze the beam unit took its own copy of the applied gain, loaded by the same start pulse as the time base's register, which stays for the register file's read-back.
 Run R11's top missed setup by 0.328 ns from ``u_time_base/applied_gain`` at the band's west end into the beam unit's partial products (sign-off ``slack``, ``runs/r11_fitted_rc.rst``).
 The beam output is unchanged cycle for cycle and the latency stays 18 clocks (testbench, commit of the change).
+
+The register file now decodes the command address as it captures it (commit 7cf068b).
+Run R16's worst setup path at the top ran from ``u_regs/command_address`` through the address compare into the queue's occupancy count (+0.089 ns), and 3.5 ns of it were the compare's gates driving 130 to 190 fF across the band.
+The decoded flag and the address load on the same strobe, so every output is unchanged cycle for cycle; the testbench and the mutants pass, and flat timing of run R17's layouts no longer shows the path among its worst, with either standard-cell Liberty revision.
 
 Floorplan
 ---------

@@ -65,4 +65,13 @@ R15    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        +0.18     0.00    
 R16    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     --        0      empty build folder; equal to R15; SIGNOFF PASS, release PASS
 R16    iguazu_ttd   8, 3,326.4 x 2,033.64     global route    +0.05     0.00       --         0         --     reset drive, margin 0.40 ns; 477 hold buffers
 R16    iguazu_ttd   8, 3,326.4 x 2,033.64     sign-off        +0.09     0.00       +0.065     --        0      SIGNOFF OPEN on die area alone; flat: +0.09 / +0.03, pass
+R17    iguazu_ttd   8, 3,326.4 x 1,969.38     global route    --        --         --         4,213     --     53-row band, Metal5 straps thinned; not converged
+R17    iguazu_ttd   8, 3,326.4 x 1,969.38     global route    --        --         --         1,587     --     53 rows, 117.6 um corridor (trial abstract), channels closed
+R17    iguazu_ttd   8, 3,326.4 x 1,969.38     global route    --        --         --         218       --     53 rows, channels open level with the corridor
+R17    iguazu_ttd   8, 3,326.4 x 1,980.72     global route    --        --         --         3         --     56 rows, channels open level with the corridor
+R17    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.05     0.00       +0.028     --        0      117.6 um Metal5 corridor; SIGNOFF PASS
+R17    iguazu_ttd   8, 3,326.4 x 1,980.72     global route    -0.05     --         --         0         --     56 rows, all of Metal5 to global routing; 1.68:1
+R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     10.08 um gaps, 54 rows over a 37.8 um strip; 51% of rows
+R17    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.06     0.00       +0.042     --        0      corridor and reset drive; SIGNOFF PASS
+R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    +0.17     0.00       --         0         --     56 rows over a 30.24 um strip, built; 50.6% of rows
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
