@@ -8,11 +8,14 @@ The figures that a layout run changes stand in one table at the end (`Layout fig
 Outline and pins
 ----------------
 
-The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 264.6 um.
-Four partitions and five gaps of 20.16 um (between them and at the west and east edges) give a width of 5 x 20.16 + 4 x 806.4 = 3,326.4 um.
-The south strip, a partition, the gap, the band and the north strip give a height of 22.68 + 1,712.34 + 15.12 + 264.6 + 18.9 = 2,033.64 um.
-The die is therefore 3,326.4 x 2,033.64 um (6.76 mm2, 1.64:1), the outline of runs R12 to R16.
-Partitions 0 to 3 have their lower left corners at x = 20.16, 846.72, 1,673.28 and 2,499.84 um and y = 22.68 um, and the band runs from y = 1,750.14 to 2,014.74 um.
+The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 211.68 um.
+Four partitions and five gaps of 10.08 um (between them and at the west and east edges) give a width of 5 x 10.08 + 4 x 806.4 = 3,276.0 um.
+The south strip, a partition, the routing strip, the band and the north strip give a height of 22.68 + 1,712.34 + 30.24 + 211.68 + 18.9 = 1,995.84 um.
+The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of run R17.
+Partitions 0 to 3 have their lower left corners at x = 10.08, 826.56, 1,643.04 and 2,459.52 um and y = 22.68 um, the routing strip (no rows) runs from y = 1,735.02 to 1,765.26 um and the band from 1,765.26 to 1,976.94 um.
+Each partition leaves its top 117.6 um (y = 1,617.42 to 1,735.02 um on the die) free of Metal5, and the top routes east-west nets there over the partitions; the partition's abstract leaves that strip open on Metal5.
+The top's wires there run over the partition's own Metal3 and Metal4 wiring, and neither level's extraction sees the coupling between them (Open items).
+Runs R12 to R16 used 20.16 um gaps, a 4-row gap with rows and a 264.6 um band (3,326.4 x 2,033.64 um, 6.76 mm2).
 Runs R01 to R11 used 811.2 x 1,731.24 um partitions, a 302.4 um band and a 3,345.6 x 2,090.34 um die.
 
 =======  =====================================================================================  ======
@@ -127,45 +130,49 @@ Estimates
 - The top is timed against the partition's abstract (LEF) and its Liberty views, written for each corner in a session of its own from the partition's final database and its extraction.
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
 - The top's tree is balanced to the insertion delay of the partition's slow view less a 0.40 ns margin, measured between estimate and extraction on run R15's layout (run R08's 0.65 ns before).
-- The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge.
+- The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge; the partition sizes its own fan-out from ``rst_n`` the same way (run R17).
+- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart, each level against the other's absence, so their coupling is in neither level's parasitics nor in flat timing.
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 
 Layout figures
 --------------
 
-Slow corner and ``func`` unless noted, from the run records.
+Slow corner and ``func`` unless noted, from the run records. Run R17's top figures come from its sign-off of the top's final database before the ECO round (``runs/r17_area_recovery.rst``).
 
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.499 / 2.671 / 2.853 ns, skew 0.354 ns                      R16
-``clk`` pin to the queue SRAM clock pins                            1.683 ns, 0.988 ns ahead of the top's registers              R16
-``clk`` pin to the partitions' ``clk`` pins                         0.879 to 1.044 ns (mean of each partition's entry)           R16
-partition ``clk`` pin to its registers (min / mean / max)           1.498 / 1.910 / 2.186 ns, skew 0.688 ns                      R16
-partition ``clk`` pin to the ring SRAM clock pins                   1.232 ns, 0.678 ns ahead of the partition's registers        R16
-partition boundary registers against the top's at their ports       -0.081 to +0.183 ns                                          R16
-``ring_clk`` pin to its registers (min / mean / max)                0.950 / 0.984 / 1.154 ns                                     R16
-port-register skew, partition (at most 0.5 ns)                      0.392 ns                                                     R16
-clock-pin slew at typical (at most 150 ps)                          partition 119.8 ps, top 96.0 ps                              R16
-setup WNS, partition                                                +0.267 ns                                                    R16
-setup WNS, top on the partition's views                             +0.089 ns                                                    R16
-setup WNS, flat                                                     +0.089 ns; +1.002 ns across the boundary                     R16
-hold WNS, partition                                                 +0.037 ns fast                                               R16
-hold WNS, top on the partition's views                              +0.065 ns fast, +0.099 ns slow                               R16
-hold WNS, flat                                                      +0.196 ns slow, +0.027 ns fast; +0.075 ns across             R16
-setup WNS in ``shift``, flat                                        +17.154 ns slow, +22.027 ns fast                             R16
-static IR drop, partition (at most 1.5%)                            VDD 0.091%, VSS 0.084%                                       R16
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.127%, VSS 0.125%                                       R16
+``clk`` pin to the top's registers (min / mean / max)               2.125 / 2.290 / 2.447 ns, skew 0.322 ns                      R17
+``clk`` pin to the queue SRAM clock pins                            1.404 ns, 0.886 ns ahead of the top's registers              R17
+``clk`` pin to the partitions' ``clk`` pins                         0.821 to 0.860 ns (mean of each partition's entry)           R17
+partition ``clk`` pin to its registers (min / mean / max)           1.541 / 1.870 / 2.082 ns, skew 0.541 ns                      R17
+partition ``clk`` pin to the ring SRAM clock pins                   1.158 ns, 0.712 ns ahead of the partition's registers        R17
+partition boundary registers against the top's at their ports       +0.225 to +0.316 ns                                          R17
+``ring_clk`` pin to its registers (min / mean / max)                1.139 / 1.218 / 1.601 ns                                     R17
+port-register skew, partition (at most 0.5 ns)                      0.314 ns                                                     R17
+clock-pin slew at typical (at most 150 ps)                          partition 130.3 ps, top 85.3 ps                              R17
+setup WNS, partition                                                +0.065 ns                                                    R17
+setup WNS, top on the partition's views                             +0.659 ns (before the ECO round)                             R17
+setup WNS, flat                                                     +0.079 ns; +1.661 ns across the boundary                     R17
+hold WNS, partition                                                 +0.042 ns fast                                               R17
+hold WNS, top on the partition's views                              +0.065 ns fast, +0.171 ns slow (before the ECO round)        R17
+hold WNS, flat                                                      +0.171 ns slow, +0.027 ns fast; +0.027 ns across             R17
+setup WNS in ``shift``, flat                                        +15.934 ns slow, +21.535 ns fast                             R17
+static IR drop, partition (at most 1.5%)                            VDD 0.140%, VSS 0.150%                                       R17
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.222%, VSS 0.265%                                       R17
 ==================================================================  ===========================================================  =====
 
 Open items
 ----------
 
-The partition is signed off (runs R15 and R16: whole run and release run ``SIGNOFF PASS``); the top is not: its whole run ends ``SIGNOFF OPEN`` on the die-area goal alone, every other item passing (run R16).
+The partition is signed off in run R17 (whole run ``SIGNOFF PASS``) and was in release 1.1 (run R16, whole run and release run); the top is not.
 These items stand open, as the README lists them:
 
-- The top's band is 70 rows, set by the east-west buses beside the queue macros, so the top's logic takes 36.1% of its rows against 50% (run R16) and the die is 6.765 mm2 against 6.6 mm2; this is the top's one sign-off miss (``signoff/pending``).
-- Flat timing of both final netlists passes (run R16). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
-- Both levels are closed against the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R16's layouts misses setup by 0.160 ns at slow (the top's queue occupancy; the partitions' Farrow registers by 0.041 ns) and hold by 0.015 ns at fast (scan inputs inside the partitions); a chip STA with revision 0.1.4 would see these.
+- The top's ECO round on run R17's layout was stopped after 90 minutes (its router spent up to 34 minutes in one guide-tile pass of its antenna repair), so its sign-off read the flow's final database before the round: ``SIGNOFF FAIL`` with 29 items passed and two failed, antenna (37 nets) and electrical (12 loads over 300 fF), the two that the round repairs.
+- No whole ``make signoff`` from an empty build folder has run on run R17's outline, and there is no release with it.
+- Flat timing of both final netlists passes (run R17). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
+- The partitions' boundary registers sit +0.22 to +0.32 ns after the top's registers at their ports (run R17); flat hold across the boundary passes by 0.027 ns at fast, and the partition clock margin (0.40 ns) has not been measured again on this outline.
+- The top's wires over a partition's corridor couple to the partition's wiring below them, and neither level's extraction, nor flat timing, holds that coupling.
+- Both levels are judged with the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R17's layouts misses setup by 0.163 ns at slow on 40 endpoints, all the partitions' Farrow coefficient registers, and hold by 0.015 ns at fast on 13 of the partitions' input registers (``input_word``), from the top's channel input ports; the top's queue occupancy, the worst path with revision 0.1.4 in run R16, is not among them. A chip STA with revision 0.1.4 would see these.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- The hand-off views come from run R16's build, which began from an empty build folder.
+- The hand-off views come from run R16's build, which began from an empty build folder; none have been written from run R17's layouts.

@@ -36,7 +36,8 @@ targets-broken-ttd_channel:
 	@echo "The partition's target check failed on the thinned database, as it must."
 
 # The top's check must fail on a scratch copy of its database in which the
-# second partition is moved 15 um east and the die is 400 um taller, and on
+# second partition is moved 25 um east (a 35 um channel, with the 10.08 um
+# gaps) and the die is 400 um taller, and on
 # two small reports in sign-off's form: the partition drops 1.8% on VDD, and
 # the top reports no VSS.
 targets-broken-iguazu_ttd:
@@ -47,7 +48,7 @@ targets-broken-iguazu_ttd:
 	  'set inst [$$block findInst u_channel1]' \
 	  '$$inst setPlacementStatus PLACED' \
 	  'lassign [$$inst getLocation] x y' \
-	  '$$inst setLocation [expr {$$x + 15 * $$dbu}] $$y' \
+	  '$$inst setLocation [expr {$$x + 25 * $$dbu}] $$y' \
 	  '$$inst setPlacementStatus FIRM' \
 	  'set die [$$block getDieArea]' \
 	  '$$block setDieArea [odb::new_Rect [$$die xMin] [$$die yMin] [$$die xMax] [expr {[$$die yMax] + 400 * $$dbu}]]' \

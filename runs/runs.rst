@@ -74,4 +74,5 @@ R17    iguazu_ttd   8, 3,326.4 x 1,980.72     global route    -0.05     --      
 R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     10.08 um gaps, 54 rows over a 37.8 um strip; 51% of rows
 R17    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.06     0.00       +0.042     --        0      corridor and reset drive; SIGNOFF PASS
 R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    +0.17     0.00       --         0         --     56 rows over a 30.24 um strip, built; 50.6% of rows
+R17    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.66     0.00       +0.065     --        0      before its ECO round: FAIL on antenna (37), electrical (12); goals pass
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
