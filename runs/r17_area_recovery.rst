@@ -182,7 +182,7 @@ Sign-off therefore read the final database as the flow left it before the ECO ro
    levels, faults, crossings, equiv, gatesim, mutants, bench, coverage: pass
 
 The two failures are the round's work: in its first pass it upsized the 12 drivers (``u_ring/byte_word[2]`` and the rest, to ``sg13g2_sdfrbpq_2`` or ``sg13g2_buf_16``), and its antenna passes had cleared the first round's violations when it was stopped.
-The items that sign-off ran slowest on the run's copy, routing (3,952 s) and the drc and lvs that followed, shared the machine with the stopped ECO round and swapped; run R16's whole top run took 55 minutes.
+Sign-off's routing item took 3,952 s on the run's copy, and its drc and lvs followed within two minutes; the machine ran the ECO round beside it until 09:45 UTC and swapped (44 GB resident, 23 GB of swap), where run R16's whole top run took 55 minutes.
 The figures that this run wrote to ``runs/signoff.csv`` for the top (before its ECO round) are not committed; the committed top rows stay run R16's, and the partition's rows are run R17's.
 
 Own checks
