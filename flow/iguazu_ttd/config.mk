@@ -69,6 +69,9 @@ export RESET_DRIVE_SLEW = 0.3
 export RESET_DRIVE_ROUNDS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_legal.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
+# A diode goes beside each gate more than ANTENNA_REACH um from its driver
+# (partition_antennas.tcl).
+export ANTENNA_REACH = 150
 # The top's own global-routing capacity, read by the flow's global route and
 # by the ECO's incremental one.
 export GLOBAL_ROUTE_CAPACITY_TCL = $(FLOW_DIR)/route_capacity.tcl
