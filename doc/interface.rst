@@ -7,30 +7,30 @@ Cycle, word and edge numbering follow ``doc/plan.rst`` (cycle n is the period in
 Top ports (``iguazu_ttd``)
 --------------------------
 
-================================  =====  ======  =========  ==================================================================
-port                              dir    width   edge       function
-================================  =====  ======  =========  ==================================================================
-``clk``                           in     1       north      core clock, 115 MHz
-``rst_n``                         in     1       north      core reset, active low, asynchronous assertion
-``chK_in_data`` (K = 0..3)        in     64      south      channel K input word, two samples
-``chK_in_valid``                  in     1       south      the word is present
-``chK_in_ready``                  out    1       south      high whenever the core is out of reset
-``beam_out_data``                 out    64      north      beam word, two samples
-``beam_out_valid``                out    1       north      at least one channel counts in the word
-``thru_in``                       in     144     west       front-end bus, passed through
-``thru_out``                      out    144     east       ``thru_in`` two clocks later
-``epoch``                         in     1       west       one-clock pulse: apply buffered registers, start armed channels
-``ring_clk``                      in     1       west       control ring clock, 20 MHz
-``ring_rst_n``                    in     1       west       ring reset, active low, asynchronous assertion
-``ring_in_data``                  in     8       west       ring byte in
-``ring_in_frame``                 in     1       west       ring frame bit in
-``ring_out_data``                 out    8       west       ring byte out
-``ring_out_frame``                out    1       west       ring frame bit out
-``scan_en``                       in     1       west       scan shift enable
-``test_mode``                     in     1       west       test mode: reset synchronizers bypassed
-``scan_in``                       in     21      south/west chain inputs: 4K+i is partition K chain i (south, under K); 16 to 20 the top (west)
-``scan_out``                      out    21      south/west chain outputs, numbered as ``scan_in``
-================================  =====  ======  =========  ==================================================================
+==========================  ===  =====  ==========  ===================================================================================
+port                        dir  width  edge        function
+==========================  ===  =====  ==========  ===================================================================================
+``clk``                     in   1      north       core clock, 115 MHz
+``rst_n``                   in   1      north       core reset, active low, asynchronous assertion
+``chK_in_data`` (K = 0..3)  in   64     south       channel K input word, two samples
+``chK_in_valid``            in   1      south       the word is present
+``chK_in_ready``            out  1      south       high whenever the core is out of reset
+``beam_out_data``           out  64     north       beam word, two samples
+``beam_out_valid``          out  1      north       at least one channel counts in the word
+``thru_in``                 in   144    west        front-end bus, passed through
+``thru_out``                out  144    east        ``thru_in`` two clocks later
+``epoch``                   in   1      west        one-clock pulse: apply buffered registers, start armed channels
+``ring_clk``                in   1      west        control ring clock, 20 MHz
+``ring_rst_n``              in   1      west        ring reset, active low, asynchronous assertion
+``ring_in_data``            in   8      west        ring byte in
+``ring_in_frame``           in   1      west        ring frame bit in
+``ring_out_data``           out  8      west        ring byte out
+``ring_out_frame``          out  1      west        ring frame bit out
+``scan_en``                 in   1      west        scan shift enable
+``test_mode``               in   1      west        test mode: reset synchronizers bypassed
+``scan_in``                 in   21     south/west  chain inputs: 4K+i is partition K chain i (south, under K); 16 to 20 the top (west)
+``scan_out``                out  21     south/west  chain outputs, numbered as ``scan_in``
+==========================  ===  =====  ==========  ===================================================================================
 
 Every input and output but the clocks, the resets and the ring ports is timed to ``clk``; the ring data and frame ports are timed to ``ring_clk``.
 In normal operation ``scan_en`` and ``test_mode`` are 0.
@@ -63,33 +63,33 @@ Partition ports (``ttd_channel``)
 Every port but ``clk`` and ``rst_n`` is registered inside the partition.
 ``rst_n`` comes from the top's core reset synchronizer and is asserted asynchronously into every partition flop.
 
-==================  =====  ======  ======  ==========================================================================
-port                dir    width   edge    function
-==================  =====  ======  ======  ==========================================================================
-``clk``             in     1       north   core clock
-``rst_n``           in     1       north   synchronized core reset
-``ch_in_data``      in     64      south   input word
-``ch_in_valid``     in     1       south   input word present
-``ch_in_ready``     out    1       south   out of reset
-``scan_en``         in     1       south   scan shift enable; also the clock gate's test enable
-``scan_in``         in     4       south   chain inputs
-``scan_out``        out    4       south   chain outputs
-``smp_out_data``    out    72      north   word m in cycle m + 12: sample 2m in bits 35:0, 2m+1 in 71:36, each I in the low and Q in the high 18 bits
-``smp_out_valid``   out    1       north   word m is counted: ``cfg_enable`` was 1 in each of the cycles m+2 to m+10; ``smp_out_data`` is undefined while it is low
-``seg_data``        in     128     north   segment, format in ``doc/plan.rst``
-``seg_valid``       in     1       north   one-clock pulse: ``seg_data`` holds a segment for the next-segment register
-``seg_ready``       out    1       north   one-clock pulse: the next-segment register was emptied
-``tbase_start``     in     1       north   one-clock start pulse; in cycle j it starts an ARMED channel at word j + 14
-``cfg_enable``      in     1       north   channel enable (level)
-``cfg_arm``         in     1       north   one-clock arm command
-``cfg_stop``        in     1       north   one-clock stop command
-``sts_state``       out    2       north   channel state (IDLE 0, ARMED 1, PLAYING 2, UNDERRUN 3)
-``sts_underflow``   out    1       north   one-clock event: a word was taken with ``ch_in_valid`` low
-``sts_underrun``    out    1       north   one-clock event: a boundary came with no next segment
-``sts_jump``        out    1       north   one-clock event: tap p−1 was not available and read as zero
-``sts_clamp_delay`` out    1       north   one-clock event: D was clamped
-``sts_clamp_rate``  out    1       north   one-clock event: d1 was clamped
-==================  =====  ======  ======  ==========================================================================
+===================  ===  =====  =====  ========================================================================================================================
+port                 dir  width  edge   function
+===================  ===  =====  =====  ========================================================================================================================
+``clk``              in   1      north  core clock
+``rst_n``            in   1      north  synchronized core reset
+``ch_in_data``       in   64     south  input word
+``ch_in_valid``      in   1      south  input word present
+``ch_in_ready``      out  1      south  out of reset
+``scan_en``          in   1      south  scan shift enable; also the clock gate's test enable
+``scan_in``          in   4      south  chain inputs
+``scan_out``         out  4      south  chain outputs
+``smp_out_data``     out  72     north  word m in cycle m + 12: sample 2m in bits 35:0, 2m+1 in 71:36, each I in the low and Q in the high 18 bits
+``smp_out_valid``    out  1      north  word m is counted: ``cfg_enable`` was 1 in each of the cycles m+2 to m+10; ``smp_out_data`` is undefined while it is low
+``seg_data``         in   128    north  segment, format in ``doc/plan.rst``
+``seg_valid``        in   1      north  one-clock pulse: ``seg_data`` holds a segment for the next-segment register
+``seg_ready``        out  1      north  one-clock pulse: the next-segment register was emptied
+``tbase_start``      in   1      north  one-clock start pulse; in cycle j it starts an ARMED channel at word j + 14
+``cfg_enable``       in   1      north  channel enable (level)
+``cfg_arm``          in   1      north  one-clock arm command
+``cfg_stop``         in   1      north  one-clock stop command
+``sts_state``        out  2      north  channel state (IDLE 0, ARMED 1, PLAYING 2, UNDERRUN 3)
+``sts_underflow``    out  1      north  one-clock event: a word was taken with ``ch_in_valid`` low
+``sts_underrun``     out  1      north  one-clock event: a boundary came with no next segment
+``sts_jump``         out  1      north  one-clock event: tap p−1 was not available and read as zero
+``sts_clamp_delay``  out  1      north  one-clock event: D was clamped
+``sts_clamp_rate``   out  1      north  one-clock event: d1 was clamped
+===================  ===  =====  =====  ========================================================================================================================
 
 Segment hand-over
 ~~~~~~~~~~~~~~~~~
@@ -113,15 +113,15 @@ If it ended before B6 arrived, no write or push is carried out; a read is sent o
 A write or push cut after B6 is carried out, but no status byte returns.
 Bytes beyond B7 while ``ring_in_frame`` stays high are forwarded unchanged.
 
-======  =========================================================================================
-byte    content
-======  =========================================================================================
-B0      hop count. The slave that receives 0 is the target. Every slave forwards B0 − 1 (mod 256).
-B1      command: bit 0 is 1 for a read, 0 for a write; other bits are forwarded and ignored
-B2      register address (bits 1:0 ignored)
-B3–B6   data, least significant byte first: write data in, read data out
-B7      status, replaced by the target: bit 0 ack, bit 1 err, bit 2 drop; other bits 0
-======  =========================================================================================
+=====  ==========================================================================================
+byte   content
+=====  ==========================================================================================
+B0     hop count. The slave that receives 0 is the target. Every slave forwards B0 − 1 (mod 256).
+B1     command: bit 0 is 1 for a read, 0 for a write; other bits are forwarded and ignored
+B2     register address (bits 1:0 ignored)
+B3–B6  data, least significant byte first: write data in, read data out
+B7     status, replaced by the target: bit 0 ack, bit 1 err, bit 2 drop; other bits 0
+=====  ==========================================================================================
 
 A non-target forwards B1 to B7 unchanged, so a frame that reaches no target returns with its status byte as sent.
 The target forwards B1 and B2 unchanged, replaces B3 to B6 for a read (with the read data, or zeros if the read was refused) and forwards them unchanged for a write, and replaces B7.
@@ -137,22 +137,22 @@ If it is late, the frame gets err; the transfer stays outstanding until its resp
 Registers
 ~~~~~~~~~
 
-=======  ============  ========  ======  =======================================================================
-address  name          domain    access  content
-=======  ============  ========  ======  =======================================================================
-0x00     ID            core      R       0x54544400 + FRAC_BITS
-0x04     CMD           core      W       bits 3:0 ARM channel 0..3, bits 7:4 STOP channel 0..3; reads 0
-0x08     ENABLE        core      RW      bits 3:0 buffered channel enables; reset 0
-0x0C     GAIN          core      RW      bits 15:0 buffered beam gain, LSB 2^-14; reset 0x4000
-0x10     APPLIED       core      R       bits 3:0 applied enables, bits 31:16 applied gain
-0x14     FLAGS         core      R/W1C   bit 6c+f for channel c: f = 0 underflow, 1 underrun, 2 jump, 3 clamp delay, 4 clamp rate, 5 drop
-0x18     STATE         core      R       byte c: bits 1:0 state of channel c, bits 7:2 its queue occupancy (0 to 32)
-0x20     SEG_W0        ring      W       segment bits 31:0 for the next push; reads 0
-0x24     SEG_W1        ring      W       segment bits 63:32; reads 0
-0x28     SEG_W2        ring      W       segment bits 95:64; reads 0
-0x2C     RING_STATUS   ring      R       bit 0 core in reset (as the ring side sees it), bit 1 transfer outstanding
-0x30+4c  PUSH c        core      W       segment bits 127:96; pushes {data, SEG_W2, SEG_W1, SEG_W0} to channel c's queue; reads 0
-=======  ============  ========  ======  =======================================================================
+=======  ===========  ======  ======  ================================================================================================
+address  name         domain  access  content
+=======  ===========  ======  ======  ================================================================================================
+0x00     ID           core    R       0x54544400 + FRAC_BITS
+0x04     CMD          core    W       bits 3:0 ARM channel 0..3, bits 7:4 STOP channel 0..3; reads 0
+0x08     ENABLE       core    RW      bits 3:0 buffered channel enables; reset 0
+0x0C     GAIN         core    RW      bits 15:0 buffered beam gain, LSB 2^-14; reset 0x4000
+0x10     APPLIED      core    R       bits 3:0 applied enables, bits 31:16 applied gain
+0x14     FLAGS        core    R/W1C   bit 6c+f for channel c: f = 0 underflow, 1 underrun, 2 jump, 3 clamp delay, 4 clamp rate, 5 drop
+0x18     STATE        core    R       byte c: bits 1:0 state of channel c, bits 7:2 its queue occupancy (0 to 32)
+0x20     SEG_W0       ring    W       segment bits 31:0 for the next push; reads 0
+0x24     SEG_W1       ring    W       segment bits 63:32; reads 0
+0x28     SEG_W2       ring    W       segment bits 95:64; reads 0
+0x2C     RING_STATUS  ring    R       bit 0 core in reset (as the ring side sees it), bit 1 transfer outstanding
+0x30+4c  PUSH c       core    W       segment bits 127:96; pushes {data, SEG_W2, SEG_W1, SEG_W0} to channel c's queue; reads 0
+=======  ===========  ======  ======  ================================================================================================
 
 Every other address is a core register that reads as zero and ignores writes.
 A write to a read-only register (ID, APPLIED, STATE, RING_STATUS) is answered with ack and changes nothing.
@@ -163,28 +163,28 @@ Queue occupancy counts complete segments in the top's queue, not the one held in
 Outcomes where requests meet
 ----------------------------
 
-=====================================================  ======================================================================================
-case                                                   outcome
-=====================================================  ======================================================================================
-ring read and write of one bank address at one edge    cannot occur for any delay up to DMAX (read offset K = 7 positions); an assertion in the bank wrapper checks it
-queue read and write of one row at one edge            cannot occur: a push writes a slot that holds no unread segment
-push to a full queue (32 segments)                     discarded; queue unchanged; handshake completes with ack and drop; sticky drop flag set
-push to a channel in UNDERRUN                          as for a full queue
-push and hand-over of one channel in one clock         both take place; occupancy unchanged
-hand-over in the cycle the queue empties               the segment is handed over; occupancy becomes 0; a boundary after it underruns unless a push arrives in time
-segment arriving in the clock its boundary needs it    not used; the boundary underruns and the segment is discarded
-ARM with the next-segment register empty               ignored; state stays IDLE
-ARM and STOP of one channel in one write               STOP is carried out, ARM is ignored
-flag set by an event in the clock of its W1C write     the flag stays set
-ring access to a core register during core reset       refused with err; nothing changes
-push during core reset                                 refused with err; nothing is written
-a transfer outstanding when the core enters reset      the frame waiting for it, if any, gets err; the core's state is reset anyway
-a transfer outstanding when the ring is reset          may or may not have been carried out in the core; no response is delivered
-``epoch`` while channels play                          buffered registers applied; ARMED channels start; playing channels are not touched
-two ``epoch`` pulses within 16 clocks                  each applies the registers; an ARMED channel starts with the first pulse after its arm
-``epoch`` during core reset                            ignored
-``chK_in_valid`` low                                   the word is written as zeros; underflow flag set; the write position advances as usual
-=====================================================  ======================================================================================
+===================================================  ===============================================================================================================
+case                                                 outcome
+===================================================  ===============================================================================================================
+ring read and write of one bank address at one edge  cannot occur for any delay up to DMAX (read offset K = 7 positions); an assertion in the bank wrapper checks it
+queue read and write of one row at one edge          cannot occur: a push writes a slot that holds no unread segment
+push to a full queue (32 segments)                   discarded; queue unchanged; handshake completes with ack and drop; sticky drop flag set
+push to a channel in UNDERRUN                        as for a full queue
+push and hand-over of one channel in one clock       both take place; occupancy unchanged
+hand-over in the cycle the queue empties             the segment is handed over; occupancy becomes 0; a boundary after it underruns unless a push arrives in time
+segment arriving in the clock its boundary needs it  not used; the boundary underruns and the segment is discarded
+ARM with the next-segment register empty             ignored; state stays IDLE
+ARM and STOP of one channel in one write             STOP is carried out, ARM is ignored
+flag set by an event in the clock of its W1C write   the flag stays set
+ring access to a core register during core reset     refused with err; nothing changes
+push during core reset                               refused with err; nothing is written
+a transfer outstanding when the core enters reset    the frame waiting for it, if any, gets err; the core's state is reset anyway
+a transfer outstanding when the ring is reset        may or may not have been carried out in the core; no response is delivered
+``epoch`` while channels play                        buffered registers applied; ARMED channels start; playing channels are not touched
+two ``epoch`` pulses within 16 clocks                each applies the registers; an ARMED channel starts with the first pulse after its arm
+``epoch`` during core reset                          ignored
+``chK_in_valid`` low                                 the word is written as zeros; underflow flag set; the write position advances as usual
+===================================================  ===============================================================================================================
 
 Resets
 ------
