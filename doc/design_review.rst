@@ -86,7 +86,7 @@ The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip
      - The band's 49.8% counts the 22.68 um south strip, which lies 1,770 um from the band and holds only the south port buffers; on the rows of the gap, the band and the north strip the top's logic takes 57.3%, and west of the beam region, where the ring slave, the register file, the time base, the queue's control and the first through-bus stage must fit, about 169,000 um2 remain.
      - serious
      - The target counts every row of the top, as the specification's die-area limit for the top does. The band of 53 rows then failed global routing for want of east-west tracks (F4), so runs R12 to R16 built a 70-row band at 36.1%, a listed miss; run R17 gave the east-west buses the partitions' corridor and a routing strip without rows, and the top's logic takes 50.6% of its rows (G1).
-     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in runs R15 and R16, and run again on run R17's layout); run R12's and run R17's placements and global routes (``runs/r12_new_outline.rst``, ``runs/r17_area_recovery.rst``).
+     - The target check (``make targets-iguazu_ttd``, failing at 36.1% in runs R15 and R16, passing at 50.6% on run R17's layout and in run R18, release 1.2); run R12's and run R17's placements and global routes (``runs/r12_new_outline.rst``, ``runs/r17_area_recovery.rst``).
    * - F2
      - The partition's 51.9% counts the blocked rows beside the banks; on the rows that take cells the logic fills about 59%.
      - moderate
@@ -116,32 +116,32 @@ The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip
      - The top's 51% counts the south strip's 6 rows, which take only port buffers 1.7 mm from the band; on the rows the top's logic can reach it takes about 59%, while 18.8 um of the height that the die-area limit allows stayed unused and 10 rows' height went to the strip.
      - serious
      - The target counts every row of the top, as for the partition (F1, F2). The band took two of the strip's rows (56 rows over a 30.24 um strip), which puts the top's logic at 50.6% of its rows at placement with the global route still converging; the unused height stays as margin on the die-area limit.
-     - Run R17's trials at global route (``runs/r17_area_recovery.rst``); the target check (``make targets-iguazu_ttd``) on run R17's layout.
+     - Run R17's trials at global route (``runs/r17_area_recovery.rst``); the target check (``make targets-iguazu_ttd``) on run R17's layout and in run R18 (``runs/r18_release_1_2.rst``).
    * - G2
      - The partition's 51.9% counts the rows under the placement blockages beside the banks; 52% of its placeable rows would take about 110 um more height and put the die near 6.9 mm2.
      - moderate
      - No change, as for F2: the specification's die-area limits count those rows, and the two targets cannot both hold on placeable rows at the measured logic. The plan states the 59% on the rows that take cells.
-     - Partition sign-off in run R17 (``routing``, ``placement``, ``slack`` pass).
+     - Partition sign-off in runs R17 and R18 (``routing``, ``placement``, ``slack`` pass).
    * - G3
      - No Metal4 strap crosses the queue macros, so rows north of them are fed along 1,492 um of Metal1 rail (about 458 ohm); 0.28 mA in one row there takes the whole 1.5% share.
      - moderate
      - Those rows are cut back to the macros' halo (``flow/iguazu_ttd/rows.tcl``); 77 cells had been placed there in the 54-row trial.
-     - Sign-off ``ir`` and ``grid`` at the top in run R17; the floorplan stage's supply check.
+     - Sign-off ``ir`` and ``grid`` at the top in runs R17 and R18 (VDD 0.226%, VSS 0.288% in run R18); the floorplan stage's supply check.
    * - G4
      - The routing margin rests on global routing getting all of Metal5 and 85% of Metal3, which the plan did not state; a 30% reserve on Metal5 would put the worst cut near 0.84.
      - moderate
      - The plan states the shares and why (global routing counts Metal5 at 7 of 17 tracks where Metal4 below is obstructed); the outline is accepted on its detailed route and sign-off, not on its global route alone.
-     - Run R17's top: detailed route to 0 violations in 14 minutes; sign-off of its final database before the ECO round (``slack``, ``routing``, ``drc``; ``runs/r17_area_recovery.rst``).
+     - Run R17's top: detailed route to 0 violations in 14 minutes; sign-off of its final database before the ECO round (``slack``, ``routing``, ``drc``; ``runs/r17_area_recovery.rst``). Run R18's top: detailed route to 0 violations in 16 minutes, and its whole sign-off after the ECO round passes (``runs/r18_release_1_2.rst``).
    * - G5
      - The partition clock margin of 0.40 ns was measured on run R15's outline; both levels have changed, and flat hold across the boundary had +0.07 to +0.13 ns after that balance.
      - moderate
      - No change before measurement: the margin stays 0.40 ns, and flat timing on run R17's extracted layouts measures the boundary in both directions at both corners.
-     - ``make flat-timing`` and ``make clock-report-iguazu_ttd`` on run R17's layouts: flat hold +0.027 ns at fast across the boundary, boundary registers +0.22 to +0.32 ns after the top's; the margin is listed open in the README.
+     - ``make flat-timing`` and ``make clock-report-iguazu_ttd`` on run R17's layouts: flat hold +0.027 ns at fast across the boundary, boundary registers +0.22 to +0.32 ns after the top's; in run R18 +0.014 ns (the top's channel input ports into ``u_channel2``) and +0.21 to +0.32 ns; the margin is listed open in the README.
    * - G6
      - The plan put the ``ring_clk`` tree at the band's west end, while the ring slave now sits beside the queue macros' east end, about 1.5 mm from the pin.
      - minor
      - The plan now says where the tree runs; its paths have 25 ns budgets.
-     - Sign-off ``slack`` in mode ``func`` for ``ring_clk`` and ``clocks`` at the top in run R17.
+     - Sign-off ``slack`` in mode ``func`` for ``ring_clk`` and ``clocks`` at the top in runs R17 and R18.
    * - G7
      - The plan said the side margins carry no top wire, but only the channels between partitions are obstructed.
      - minor
@@ -151,4 +151,4 @@ The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip
      - The queue macros' 47 um supply bars meet a Metal5 strap pair of the 80.64 um pitch only while the macros' south edge lies between about 1,813.7 and 1,858.8 um; a band 5 rows taller would leave them unconnected.
      - minor
      - The plan states the range; the built outline keeps the macros at 1,839.97 um.
-     - The floorplan stage's connectivity check on each supply net; sign-off ``grid`` and ``ir`` in run R17.
+     - The floorplan stage's connectivity check on each supply net; sign-off ``grid`` and ``ir`` in runs R17 and R18.

@@ -3,7 +3,7 @@ Chip integration
 
 The chip places ``iguazu_ttd`` as one hard block.
 It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
-The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R16, the build of release 1.1 from an empty build folder.
+The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R18, the build of release 1.2 from an empty build folder.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 211.68 um.
 Four partitions and five gaps of 10.08 um (between them and at the west and east edges) give a width of 5 x 10.08 + 4 x 806.4 = 3,276.0 um.
 The south strip, a partition, the routing strip, the band and the north strip give a height of 22.68 + 1,712.34 + 30.24 + 211.68 + 18.9 = 1,995.84 um.
-The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of run R17.
+The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of runs R17 and R18 (release 1.2).
 Partitions 0 to 3 have their lower left corners at x = 10.08, 826.56, 1,643.04 and 2,459.52 um and y = 22.68 um, the routing strip (no rows) runs from y = 1,735.02 to 1,765.26 um and the band from 1,765.26 to 1,976.94 um.
 Each partition leaves its top 117.6 um (y = 1,617.42 to 1,735.02 um on the die) free of Metal5, and the top routes east-west nets there over the partitions; the partition's abstract leaves that strip open on Metal5.
 The top's wires there run over the partition's own Metal3 and Metal4 wiring, and neither level's extraction sees the coupling between them (Open items).
@@ -97,11 +97,11 @@ Only ``func`` and ``shift`` are timed.
 chains                 ports                                   clock     edge            length
 =====================  ======================================  ========  ==============  ============================================
 partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
-top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 563 flops (run R16)       
+top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 564 flops (run R18)       
 top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
 =====================  ======================================  ========  ==============  ============================================
 
-A shift through every chain of both final netlists passed in simulation (runs R11, R15 and R16).
+A shift through every chain of both final netlists passed in simulation (runs R11, R15, R16, R17 and R18).
 
 Supply
 ------
@@ -137,42 +137,40 @@ Estimates
 Layout figures
 --------------
 
-Slow corner and ``func`` unless noted, from the run records. Run R17's top figures come from its sign-off of the top's final database before the ECO round (``runs/r17_area_recovery.rst``).
+Slow corner and ``func`` unless noted, from the run records (``runs/r18_release_1_2.rst``).
 
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.125 / 2.290 / 2.447 ns, skew 0.322 ns                      R17
-``clk`` pin to the queue SRAM clock pins                            1.404 ns, 0.886 ns ahead of the top's registers              R17
-``clk`` pin to the partitions' ``clk`` pins                         0.821 to 0.860 ns (mean of each partition's entry)           R17
-partition ``clk`` pin to its registers (min / mean / max)           1.541 / 1.870 / 2.082 ns, skew 0.541 ns                      R17
-partition ``clk`` pin to the ring SRAM clock pins                   1.158 ns, 0.712 ns ahead of the partition's registers        R17
-partition boundary registers against the top's at their ports       +0.225 to +0.316 ns                                          R17
-``ring_clk`` pin to its registers (min / mean / max)                1.139 / 1.218 / 1.601 ns                                     R17
-port-register skew, partition (at most 0.5 ns)                      0.314 ns                                                     R17
-clock-pin slew at typical (at most 150 ps)                          partition 130.3 ps, top 85.3 ps                              R17
-setup WNS, partition                                                +0.065 ns                                                    R17
-setup WNS, top on the partition's views                             +0.659 ns (before the ECO round)                             R17
-setup WNS, flat                                                     +0.079 ns; +1.661 ns across the boundary                     R17
-hold WNS, partition                                                 +0.042 ns fast                                               R17
-hold WNS, top on the partition's views                              +0.065 ns fast, +0.171 ns slow (before the ECO round)        R17
-hold WNS, flat                                                      +0.171 ns slow, +0.027 ns fast; +0.027 ns across             R17
-setup WNS in ``shift``, flat                                        +15.934 ns slow, +21.535 ns fast                             R17
-static IR drop, partition (at most 1.5%)                            VDD 0.140%, VSS 0.150%                                       R17
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.222%, VSS 0.265%                                       R17
+``clk`` pin to the top's registers (min / mean / max)               2.143 / 2.309 / 2.474 ns, skew 0.331 ns                      R18
+``clk`` pin to the queue SRAM clock pins                            1.260 ns, 1.050 ns ahead of the top's registers              R18
+``clk`` pin to the partitions' ``clk`` pins                         0.825 to 0.881 ns (mean of each partition's entry)           R18
+partition ``clk`` pin to its registers (min / mean / max)           1.541 / 1.870 / 2.082 ns, skew 0.541 ns                      R18
+partition ``clk`` pin to the ring SRAM clock pins                   1.158 ns, 0.712 ns ahead of the partition's registers        R18
+partition boundary registers against the top's at their ports       +0.209 to +0.323 ns                                          R18
+``ring_clk`` pin to its registers (min / mean / max)                1.163 / 1.236 / 1.589 ns                                     R18
+port-register skew, partition (at most 0.5 ns)                      0.314 ns                                                     R18
+clock-pin slew at typical (at most 150 ps)                          partition 130.3 ps, top 87.5 ps                              R18
+setup WNS, partition                                                +0.065 ns                                                    R18
+setup WNS, top on the partition's views                             +0.105 ns                                                    R18
+setup WNS, flat                                                     +0.078 ns; +0.537 ns across the boundary                     R18
+hold WNS, partition                                                 +0.042 ns fast                                               R18
+hold WNS, top on the partition's views                              +0.078 ns fast, +0.305 ns slow                               R18
+hold WNS, flat                                                      +0.189 ns slow, +0.014 ns fast; +0.014 ns across             R18
+setup WNS in ``shift``, flat                                        +15.952 ns slow, +21.441 ns fast                             R18
+static IR drop, partition (at most 1.5%)                            VDD 0.140%, VSS 0.150%                                       R18
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.226%, VSS 0.288%                                       R18
 ==================================================================  ===========================================================  =====
 
 Open items
 ----------
 
-The partition is signed off in run R17 (whole run ``SIGNOFF PASS``) and was in release 1.1 (run R16, whole run and release run); the top is not.
+Both levels are signed off in run R18, release 1.2 (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build.
 These items stand open, as the README lists them:
 
-- The top's ECO round on run R17's layout was stopped after 90 minutes (its router spent up to 34 minutes in one guide-tile pass of its antenna repair), so its sign-off read the flow's final database before the round: ``SIGNOFF FAIL`` with 29 items passed and two failed, antenna (37 nets) and electrical (12 loads over 300 fF), the two that the round repairs.
-- No whole ``make signoff`` from an empty build folder has run on run R17's outline, and there is no release with it.
-- Flat timing of both final netlists passes (run R17). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
-- The partitions' boundary registers sit +0.22 to +0.32 ns after the top's registers at their ports (run R17); flat hold across the boundary passes by 0.027 ns at fast, and the partition clock margin (0.40 ns) has not been measured again on this outline.
+- Flat timing of both final netlists passes (run R18). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
+- The partitions' boundary registers sit +0.21 to +0.32 ns after the top's registers at their ports (run R18); flat hold from the top's channel input ports into the partitions passes by 0.014 ns at fast, and the partition clock margin (0.40 ns) has not been measured again on this outline.
+- The queue SRAMs take the clock 1.050 ns before the top's registers at slow (run R18), further ahead than the plan's 0.8 ns; sign-off's setup and hold at the queue pass.
 - The top's wires over a partition's corridor couple to the partition's wiring below them, and neither level's extraction, nor flat timing, holds that coupling.
-- Both levels are judged with the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R17's layouts misses setup by 0.163 ns at slow on 40 endpoints, all the partitions' Farrow coefficient registers, and hold by 0.015 ns at fast on 13 of the partitions' input registers (``input_word``), from the top's channel input ports; the top's queue occupancy, the worst path with revision 0.1.4 in run R16, is not among them. A chip STA with revision 0.1.4 would see these.
+- Both levels are judged with the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R18's layouts misses setup by 0.181 ns at slow on 47 endpoints (the top's queue occupancy count and the partitions' Farrow coefficient registers) and hold by 0.027 ns at fast on 11 of ``u_channel2``'s input registers (``input_word``), from the top's channel input ports. A chip STA with revision 0.1.4 would see these.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.
-- The hand-off views come from run R16's build, which began from an empty build folder; none have been written from run R17's layouts.

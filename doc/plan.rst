@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes the main branch as run R17 built it (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution) and the register file's decode at capture. Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -495,6 +495,10 @@ Power and layers
   The queue macros' supply bars are 47 um tall, shorter than that pitch, so each macro meets one strap pair only while the macros' south edge lies between about 1,813.7 and 1,858.8 um; the floorplan stage runs the grid's connectivity check on each supply net (``flow/common/check_supplies.tcl``), and sign-off's ``grid`` and ``ir`` checks read the macros' pins.
   The chip's TopMetal2 grid lands on our TopMetal1; nothing is drawn on TopMetal2.
 - The 3% static drop is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
+- Antennas at the top: the partition's abstract carries no antenna values, so a diode goes beside each partition input and beside each gate that a partition output drives, before global routing (``flow/iguazu_ttd/partition_antennas.tcl``).
+  Global routing judges a long net as one wire on its layer, which its driver's diffusion protects, and its antenna repair then finds nothing to do; detailed routing hops such a wire over a blocked track, and the gate's side of the hop is joined to the driver only when the upper layer is etched.
+  So a diode also goes beside each gate more than 150 um (``ANTENNA_REACH``) from its net's driver: 2,391 diodes in run R18, where 37 nets had failed the ratio after detailed routing in run R17 and 8 did in run R18, which the ECO round's repair cleared.
+  A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
 
 Delay range and rate limits
 ---------------------------

@@ -75,4 +75,7 @@ R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --      
 R17    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.06     0.00       +0.042     --        0      corridor and reset drive; SIGNOFF PASS
 R17    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    +0.17     0.00       --         0         --     56 rows over a 30.24 um strip, built; 50.6% of rows
 R17    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.66     0.00       +0.065     --        0      before its ECO round: FAIL on antenna (37), electrical (12); goals pass
+R18    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.06     0.00       +0.042     --        0      empty build folder; equal to R17; SIGNOFF PASS, release PASS
+R18    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     diodes at gates over 150 um from their drivers (2,391)
+R18    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.10     0.00       +0.078     --        0      release 1.2; ECO round ends; SIGNOFF PASS; flat: +0.08 / +0.01
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -3,19 +3,19 @@ iguazu_ttd,bench_beam_samples_per_clock,2
 iguazu_ttd,bench_latency_cycles,18
 iguazu_ttd,bench_steady_end_ns,46293
 iguazu_ttd,bench_steady_start_ns,18991
-iguazu_ttd,cell_area_um2,360429
-iguazu_ttd,core_area_um2,6.76275e+06
-iguazu_ttd,die_area_um2,6.7647e+06
-iguazu_ttd,excepted_endpoints,4804
+iguazu_ttd,cell_area_um2,372970
+iguazu_ttd,core_area_um2,6.53646e+06
+iguazu_ttd,die_area_um2,6.53837e+06
+iguazu_ttd,excepted_endpoints,4914
 iguazu_ttd,exceptions,8
-iguazu_ttd,hold_slack_ns,0.065005
+iguazu_ttd,hold_slack_ns,0.078277
 iguazu_ttd,max_delays_ns,58.695
 iguazu_ttd,period_ns,8.695
-iguazu_ttd,power_mw,292.669
-iguazu_ttd,setup_slack_ns,0.088949
-iguazu_ttd,synth_cells,15754
-iguazu_ttd,timed_endpoints,16537
-iguazu_ttd,wire_length_um,1.91748e+06
+iguazu_ttd,power_mw,292.863
+iguazu_ttd,setup_slack_ns,0.104976
+iguazu_ttd,synth_cells,15831
+iguazu_ttd,timed_endpoints,16595
+iguazu_ttd,wire_length_um,2.1643e+06
 ttd_channel,bench_beam_samples_per_clock,2
 ttd_channel,bench_latency_cycles,18
 ttd_channel,bench_steady_end_ns,46293
