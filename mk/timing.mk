@@ -28,15 +28,11 @@ TIMING_THREADS := 4
 TIMING_PATHS := 20
 
 # LIBERTY
-# The standard cells' Liberty is the flow platform's copy (revision 0.1.3),
-# which the flow repairs against and sign-off times with. The kit's own copy
-# under libs.ref is revision 0.1.4: its pin capacitance ranges add about 2%
-# to the slow corner's path delays (run R15: the top's worst setup path read
-# -0.072 ns with it, +0.184 ns in sign-off), so a check with it compared two
-# libraries rather than the layouts. The SRAM views are the kit's, as in the
-# flow and sign-off. The SRAM fast view is characterized at -55 C, the
-# standard cells at -40 C.
-TIMING_CELL_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The standard cells' Liberty is the kit's own copy (revision 0.1.4), as in
+# the flow (flow/common/setup.mk) and in sign-off's corners. The SRAM views
+# are the kit's, as in the flow and sign-off. The SRAM fast view is
+# characterized at -55 C, the standard cells at -40 C.
+TIMING_CELL_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 TIMING_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TIMING_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TIMING_CELL_CONDITION_slow := slow_1p08V_125C

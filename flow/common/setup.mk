@@ -23,6 +23,16 @@ export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 # The SRAM fast view is characterized at -55 C, the standard cells at -40 C.
 export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
+# STANDARD-CELL LIBERTY
+# Every stage reads the kit's own Liberty, revision 0.1.4 under libs.ref, the
+# revision that sign-off's corners name: synthesis and ABC, the repair of every
+# stage at both corners, the clock tree, the ECO rounds and the views written
+# from the flow's sessions. The flow platform's copy is revision 0.1.3.
+export CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # CORNERS
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
