@@ -51,11 +51,11 @@ module ttd_core_regs (
   logic         command_pending;
   logic         command_write;
   logic [5:0]   command_address;
-  logic         command_is_cmd;     // command_address == ADDRESS_CMD
+  logic [3:0]   command_stop;       // STOP and ARM of a command write, decoded as captured
+  logic [3:0]   command_arm;
   logic [127:0] command_data;
   logic [31:0]  word;
   logic         write_strobe;
-  logic         command_strobe;
   logic         flags_strobe;
 
   logic [23:0]  flags;
@@ -88,15 +88,24 @@ module ttd_core_regs (
       command_pending <= 1'b0;
       command_write   <= 1'b0;
       command_address <= '0;
-      command_is_cmd  <= 1'b0;
       command_data    <= '0;
+      command_stop    <= '0;
+      command_arm     <= '0;
     end else begin
       command_pending <= request_start;
       if (request_start) begin
         command_write   <= request_write;
         command_address <= request_address;
-        command_is_cmd  <= request_address == ADDRESS_CMD;
         command_data    <= request_data;
+      end
+
+      // STOP wins over ARM of the same channel, as the command word decodes it
+      if (request_start && request_write && request_address == ADDRESS_CMD) begin
+        command_stop <= request_data[103:100];
+        command_arm  <= request_data[99:96] & ~request_data[103:100];
+      end else begin
+        command_stop <= '0;
+        command_arm  <= '0;
       end
     end
   end
@@ -104,13 +113,11 @@ module ttd_core_regs (
   // COMMAND DECODE
   assign word           = command_data[127:96];
   assign write_strobe   = command_pending & command_write;
-  // The command address is decoded as it is captured, since stop reaches the queue's occupancy update in the same clock
-  assign command_strobe = write_strobe & command_is_cmd;
   assign flags_strobe   = write_strobe & (command_address == ADDRESS_FLAGS);
 
-  // STOP wins over ARM of the same channel
-  assign stop = command_strobe ? word[7:4] : '0;
-  assign arm  = command_strobe ? word[3:0] & ~word[7:4] : '0;
+  // STOP and ARM leave registers of their own, since stop reaches the queue's occupancy update and arbitration in the same clock
+  assign stop = command_stop;
+  assign arm  = command_arm;
 
   assign push_valid   = write_strobe & (command_address[5:2] == PUSH_PAGE);
   assign push_channel = command_address[1:0];
