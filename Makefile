@@ -25,7 +25,7 @@ place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flo
   flow/common/check_legal.tcl
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_reach.tcl flow/common/macro_clock.tcl \
   flow/common/partition_clock.tcl
-route_inputs = flow/common/pre_global_route.tcl flow/common/port_buffers.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
+route_inputs = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl flow/common/port_buffers.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 # Two makes can read one level's stamps at once (`make signoff` builds the top
 # beside the partition's sign-off), so each writes its own scratch copy.

@@ -81,6 +81,9 @@ export EARLY_CLOCK_NAME = clk
 export MACRO_CLOCK_LEAD = 0.8
 export HOLD_SLACK_MARGIN = 0.05
 
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+
 # FINISH
 # Decap cells break Metal1 spacing next to some cells, so fill uses fillers alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

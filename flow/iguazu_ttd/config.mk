@@ -88,20 +88,29 @@ export GPL_TIMING_DRIVEN = 0
 # CLOCK TREE
 # The register tree's delay chain is trimmed to the partitions' clock
 # arrival after the tree is built (partition_clock.tcl). The margin is
-# measured on run R15's extracted layout, where the margin of 0.65 ns that
-# run R08 had measured for its partition left the partitions' boundary
-# registers 0.22 to 0.47 ns after the top's registers at their ports (slow
-# corner). Flat timing at the fast corner then read hold slacks of +0.008 ns
-# from the top's registers into the partitions and -0.019 ns from the top's
-# input ports into them, against +0.198 ns from the partitions into the top.
-# Moving the top's registers later by about 0.28 ns at the slow corner
-# (0.125 ns at the fast one; three of the chain's 0.094 ns buffers) evens
-# the two directions at about +0.07 to +0.13 ns; setup across the boundary
-# keeps more than 1 ns but for the reset's recovery, which reset_drive.tcl
-# serves.
+# measured on run R18's extracted layout with revision 0.1.4: at a margin of
+# 0.40 ns the partitions' boundary registers sat 0.21 to 0.33 ns after the
+# top's registers at their ports (slow corner), and flat hold at the fast
+# corner read -0.027 ns from the top's channel input ports into u_channel2
+# against +0.101 ns from the partitions into the top. Half the difference,
+# 0.064 ns at the fast corner, is 0.15 ns at the slow one (the chain's
+# buffers take 0.094 and 0.041 ns), so the margin drops by 0.15 ns and the
+# top's registers move that much later.
 export PARTITION_MASTER = ttd_channel
 export PARTITION_CLOCK_VIEW = $(PARTITION_VIEWS)/ttd_channel_slow.lib
-export PARTITION_CLOCK_MARGIN = 0.40
+export PARTITION_CLOCK_MARGIN = 0.25
+# The partition's fast timing view reads hold into its input registers about
+# 0.08 ns better than flat timing of the same layouts (run R18: +0.057 ns
+# from ch2_in_data[10] into u_channel2 with the view, of revision 0.1.3,
+# against -0.027 ns flat with 0.1.4), and the top repairs hold against that
+# view, so its hold margin covers the difference.
+export HOLD_SLACK_MARGIN = 0.12
+# The SRAM branch's placement estimate (flow/common/macro_clock.tcl), with its
+# 1 mm wire from the clock port to the queue macros, read 0.23 ns slower than
+# the extracted layout (run R18: 1.499 ns estimated, 1.270 ns extracted), so the
+# queue SRAMs were clocked 1.06 ns ahead of the registers against the plan's
+# 0.8 ns. The branch aims that much later.
+export MACRO_CLOCK_LEAD_MARGIN = -0.25
 
 # SCAN
 export SCAN_PLAN = clk 16 17 18 19 ring_clk 20
