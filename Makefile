@@ -21,7 +21,7 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
   flow/common/routing_layers.tcl flow/common/rows.tcl flow/common/pin_rows.tcl \
   flow/common/post_floorplan.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl \
   $(sort $(wildcard flow/$(1)/*.tcl))
-place_inputs = flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl flow/common/reset_drive.tcl \
+place_inputs = $(wildcard flow/$(1)/post_global_place.tcl) flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl flow/common/reset_drive.tcl \
   flow/common/check_legal.tcl
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_reach.tcl flow/common/macro_clock.tcl \
   flow/common/partition_clock.tcl

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4, are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers and the Farrow coefficient sums (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -104,6 +104,7 @@ The output y is therefore the interpolated sample in units of half an input LSB,
 It cannot overflow, since the cubic's weights sum in magnitude to at most 1.25 for v in [0, 1).
 Intermediate widths are C3 19 bits, C2 and C1 20, C0 19, h2 24, h1 25 and h0 26 bits, all signed.
 The unit is pipelined to one multiply-add per stage (coefficients, h2, h1, h0, scaling).
+Each coefficient is computed as one sum of shifted taps (C3 as y2 + 2*y0 + y0 - ym1 - 2*y1 - y1), so that synthesis builds one carry-save tree and a single carry-propagate adder for it.
 
 Trajectory
 ~~~~~~~~~~
@@ -337,6 +338,28 @@ The 512x32 macro reads in 6.56 ns at the slow corner (3.90 ns typical).
 With 5% derate and 0.26 ns of uncertainty, 1.3 ns of the 8.695 ns period is left for wire and the capture flop, so only a wire may follow DOUT.
 Its inputs need up to 1.03 ns of hold at the slow corner on DIN (0.85 ns on the address) and 0.40 ns at the fast one, against a flop clock-to-output of 0.26 ns.
 
+Standard-cell library
+---------------------
+
+Every tool reads the kit's own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at the corners that sign-off names: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The SRAM views are the kit's as well (``libs.ref/sg13g2_sram/lib``), with the fast view characterized at -55 C.
+
+====================================================  ====================  ===================================================
+stage                                                 corners               set by
+====================================================  ====================  ===================================================
+synthesis and ABC                                     slow                  ``LIB_FILES`` (``flow/common/setup.mk``)
+floorplan to global route: repair, clock tree         slow and fast         ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, ``CORNERS``
+detailed route, finish and the ECO rounds             slow and fast         the same, in the flow's session
+partition's abstract (``make abstract-ttd_channel``)  one session a corner  ``CORNERS`` of each session
+hand-off Liberty and SDC                              one session a corner  the same
+flat timing and clock reports                         slow and fast         ``TIMING_CELL_LIBRARIES`` (``mk/timing.mk``)
+sign-off                                              all three             the locked limits' corners
+====================================================  ====================  ===================================================
+
+Releases 1.0 to 1.2 were built and signed off with the flow platform's copy, revision 0.1.3.
+Revision 0.1.4 gives each input pin a capacitance range in place of one value, typically 5 to 14% either side of it, which the timer takes at its upper end for setup and its lower end for hold, changes a few delay tables by 0.1% or less, and renames most footprints (``BU`` to ``buf``, ``IN`` to ``inv``); limits and the cell set are unchanged (``scripts/liberty_compare.py``).
+On run R18's layouts it moved sign-off setup from +0.065 to -0.163 ns in the partition and from +0.105 to -0.181 ns at the top (run R19's record).
+
 Clock plan
 ----------
 
@@ -349,7 +372,8 @@ The macros' input setup is negative or below 0.5 ns, so they can afford it, and 
 Delay cells on the SRAM inputs cover the rest of the DIN hold.
 The project's skew script measures the offset at each corner.
 On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead fell short of the plan.
-The partition's branch now aims 0.3 ns further ahead; with a clock buffer every 200 um its registers moved earlier too, and the lead read 0.82 ns in the partition and 0.99 ns at the queue macros (run R09).
+The partition's branch then aimed 0.3 ns further ahead; with a clock buffer every 200 um its registers moved earlier too, and the lead read 0.82 ns in the partition and 0.99 ns at the queue macros (run R09). Once the root buffer drove the long wire (below), 0.1 ns further ahead was enough (``MACRO_CLOCK_LEAD_MARGIN`` in the partition's ``config.mk``, from run R13 on).
+At the top the estimate errs the other way, by a varying amount: runs R17 and R18 built the same branch of four delay cells for a lead of 0.832 ns at placement, and their extracted layouts read 0.886 and 1.050 ns (run R18's record had counted three cells; its clock-tree log and final database hold four). The top's branch therefore aims 0.1 ns later (``MACRO_CLOCK_LEAD_MARGIN`` -0.1), which centres that spread on 0.8 ns.
 
 The branch's delay cells stand ahead of its root buffer, beside the clock port, so that the root's ``sg13g2_buf_16`` drives the wire to the SRAMs.
 In run R12 they stood after it, and the queue macros, moved to the band's west end 1 mm from the port, were clocked 0.10 ns after the top's registers: the last delay cell drove that wire, and the extracted branch came out 0.9 ns later than its placement estimate.
@@ -367,7 +391,10 @@ After the tree, the top now removes buffers from that chain until its registers 
 Run R08 measured 0.65 ns; in run R09 the chain lost 10 buffers, the boundary registers then sat 0.01 to 0.16 ns ahead of the top's registers at their ports, and flat hold at the slow corner went from -0.589 to -0.036 ns.
 The clock-reach repair changed the partition's tree (the view's insertion delay 1.793 ns, 2.108 ns in run R12), and in run R15 the same margin left the boundary registers 0.22 to 0.47 ns after the top's registers at their ports at the slow corner.
 Flat timing at the fast corner then read hold slacks of +0.008 ns from the top's registers into the partitions and -0.019 ns from the top's input ports into them, against +0.198 ns from the partitions into the top.
-The margin is now 0.40 ns, measured on run R15's layout: the chain keeps three more of its 0.094 ns buffers, the top's registers come 0.28 ns later at the slow corner, and the two directions are even.
+A margin of 0.40 ns, measured on run R15's layout, kept three more of the chain's 0.094 ns buffers and evened the two directions there.
+On run R18's layout, with revision 0.1.4, that margin left the boundary registers 0.21 to 0.33 ns after the top's registers at their ports at the slow corner, and flat hold at the fast corner read -0.027 ns from the top's channel input ports into ``u_channel2`` against +0.101 ns from the partitions into the top.
+The margin is now 0.25 ns: half the difference, 0.064 ns at the fast corner, is 0.15 ns at the slow one, where the chain's buffers take 0.094 ns against 0.041 ns.
+The partition's fast view also reads hold into its input registers 0.066 ns better than flat timing of the same layouts with the same library (run R18, revision 0.1.3: +0.080 against +0.014 ns from ``ch2_in_data[10]``), and the top's flow repairs hold against that view, so the top repairs to a hold margin of 0.12 ns, the partition to 0.05 ns.
 The partitions' clock pins are not reached alike: ``u_channel0`` and ``u_channel3`` get the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires, so their boundary registers sit on either side of the top's.
 
 Reset distribution
@@ -411,6 +438,13 @@ The register file now decodes the command address as it captures it (commit 7cf0
 Run R16's worst setup path at the top ran from ``u_regs/command_address`` through the address compare into the queue's occupancy count (+0.089 ns), and 3.5 ns of it were the compare's gates driving 130 to 190 fF across the band.
 The decoded flag and the address load on the same strobe, so every output is unchanged cycle for cycle; the testbench and the mutants pass, and flat timing of run R17's layouts no longer shows the path among its worst, with either standard-cell Liberty revision.
 
+With revision 0.1.4 two paths missed setup on run R18's layouts, and the RTL changed again, cycle for cycle the same (``runs/r19_liberty_0_1_4.rst``):
+
+- The register file decodes STOP and ARM as it captures a command, into registers of their own. The top's worst path (-0.181 ns) ran from ``command_pending`` through the strobe's decode, a fan-out buffer on 350 fF and the ``stop`` gates into the queue's flush and arbitration and on to ``occupancy``.
+- The interpolator writes each coefficient as one sum of shifted taps. The tripled taps, shared between coefficients, had been built as adders in series with each coefficient's own, and ``c3`` and ``c1`` missed by up to 0.163 ns in the partition.
+
+Each was proven equal to the RTL before it (``scripts/rtl_equiv.sh 0b7a6d5 ttd_core_regs`` and ``ttd_interpolator``: Yosys matches the registers by name and proves the match by induction, 482 and 2,216 equivalences), and a copy with one planted error failed the same proof (4 and 144 unproven); the testbench, coverage and mutants pass at the level that holds it.
+
 Floorplan
 ---------
 
@@ -437,6 +471,8 @@ Above them the specification's die area (at most 6.6 mm2) and aspect ratio (1.6:
   Strips of 60 um on both sides of the macro stack carry the vertical buses on Metal2 and Metal4: write data up from the south band, read data and addresses between the bands.
   The strips beside the banks are placement blockages, so that they serve only these buses.
   The first global route (run R05) had a 131 um middle band and open strips: the placer spread about 7,600 Farrow cells into the strips and the lower bands, and 24,313 global-route overflows followed, almost all over the banks.
+  Placed with revision 0.1.4, up to 447 of the window's gates went south of the north band, towards the pins of banks 0 to 2, the nets that cross banks 2 and 3 went from 238 to 313 against the 306 tracks of the side strips, and global routing overflowed 3,366 times over banks 2 and 3, where Metal2 and Metal4 are blocked (run R19's record).
+  After global placement each of the window's gates that lies south of the north band now moves straight north into a slab of 20 rows above bank 3's access rows, where the legalizer settles it (``flow/ttd_channel/post_global_place.tcl``); the bank data registers stay by their banks' pins. A placement region for the window did not serve: the global placer counted more fixed area in it than the region held and diverged.
 
 Sizes are derived as follows.
 
@@ -499,6 +535,7 @@ Power and layers
   Global routing judges a long net as one wire on its layer, which its driver's diffusion protects, and its antenna repair then finds nothing to do; detailed routing hops such a wire over a blocked track, and the gate's side of the hop is joined to the driver only when the upper layer is etched.
   So a diode also goes beside each gate more than 150 um (``ANTENNA_REACH``) from its net's driver: 2,391 diodes in run R18, where 37 nets had failed the ratio after detailed routing in run R17 and 8 did in run R18, which the ECO round's repair cleared.
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
+- The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, with the platform's footprint matching, repair hold again and route the changed nets again (``flow/common/post_global_route.tcl``); on run R18's database such a second repair inserted 15 buffers and left no violation.
 
 Delay range and rate limits
 ---------------------------

@@ -2,11 +2,17 @@
 # The flow repairs slew and capacitance before its timing repair, power
 # recovery and antenna repair, and those left long nets over both limits
 # (run R18: 13 pins at the top, up to 5.7 ns of slew behind a buffer that the
-# timing repair had moved, and 8 SRAM inputs of the partition), which only
-# the ECO round then repaired. A second repair reads the final global routes,
-# and the nets it changed are routed again.
+# timing repair had moved), which only the ECO round then repaired. The
+# flow's own repair runs once more on the final global routes, with the
+# platform's footprint matching, so that no delay cell becomes a buffer, and
+# hold is repaired again on the nets it buffered.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -99,18 +99,18 @@ export GPL_TIMING_DRIVEN = 0
 export PARTITION_MASTER = ttd_channel
 export PARTITION_CLOCK_VIEW = $(PARTITION_VIEWS)/ttd_channel_slow.lib
 export PARTITION_CLOCK_MARGIN = 0.25
-# The partition's fast timing view reads hold into its input registers about
-# 0.08 ns better than flat timing of the same layouts (run R18: +0.057 ns
-# from ch2_in_data[10] into u_channel2 with the view, of revision 0.1.3,
-# against -0.027 ns flat with 0.1.4), and the top repairs hold against that
-# view, so its hold margin covers the difference.
+# The partition's fast timing view reads hold into its input registers
+# 0.066 ns better than flat timing of the same layouts with the same library
+# (run R18, revision 0.1.3, ch2_in_data[10] into u_channel2: +0.080 ns in the
+# top's sign-off on the view, +0.014 ns flat), and the top repairs hold
+# against that view, so its hold margin adds that to the partition's 0.05 ns.
 export HOLD_SLACK_MARGIN = 0.12
-# The SRAM branch's placement estimate (flow/common/macro_clock.tcl), with its
-# 1 mm wire from the clock port to the queue macros, read 0.23 ns slower than
-# the extracted layout (run R18: 1.499 ns estimated, 1.270 ns extracted), so the
-# queue SRAMs were clocked 1.06 ns ahead of the registers against the plan's
-# 0.8 ns. The branch aims that much later.
-export MACRO_CLOCK_LEAD_MARGIN = -0.25
+# The SRAM branch (flow/common/macro_clock.tcl) is sized on placement
+# estimates. Runs R17 and R18 built the same branch of four delay cells for a
+# lead of 0.832 ns by the estimate, and the extracted layouts read 0.886 and
+# 1.050 ns, so the estimate reads the 1 mm branch 0.05 to 0.22 ns slow. The
+# branch aims 0.1 ns later, which centres that spread on the plan's 0.8 ns.
+export MACRO_CLOCK_LEAD_MARGIN = -0.1
 
 # SCAN
 export SCAN_PLAN = clk 16 17 18 19 ring_clk 20

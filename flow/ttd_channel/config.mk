@@ -27,7 +27,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # The corridor along the north edge takes no fill on this layer
 # (flow/common/corridor_fill.tcl).
 export CORRIDOR_LAYER = Metal5
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 # The reset's fan-out from the rst_n port is sized until no edge in it is
 # slower than RESET_DRIVE_SLEW at the slow corner (flow/common/reset_drive.tcl).
@@ -39,6 +39,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+# After global placement, the window's gates that lie south of the north band
+# move into a slab of WINDOW_ROWS rows, WINDOW_OFFSET rows above the band's
+# foot (post_global_place.tcl).
+export WINDOW_ROWS = 20
+export WINDOW_OFFSET = 6
 
 # CLOCK TREE
 # The SRAMs' lead read 0.53 ns on run R07's extracted layout, where the
