@@ -472,7 +472,7 @@ Above them the specification's die area (at most 6.6 mm2) and aspect ratio (1.6:
   The strips beside the banks are placement blockages, so that they serve only these buses.
   The first global route (run R05) had a 131 um middle band and open strips: the placer spread about 7,600 Farrow cells into the strips and the lower bands, and 24,313 global-route overflows followed, almost all over the banks.
   Placed with revision 0.1.4, up to 447 of the window's gates went south of the north band, towards the pins of banks 0 to 2, the nets that cross banks 2 and 3 went from 238 to 313 against the 306 tracks of the side strips, and global routing overflowed 3,366 times over banks 2 and 3, where Metal2 and Metal4 are blocked (run R19's record).
-  After global placement each of the window's gates that lies south of the north band now moves straight north into a slab of 20 rows above bank 3's access rows, where the legalizer settles it (``flow/ttd_channel/post_global_place.tcl``); the bank data registers stay by their banks' pins. A placement region for the window did not serve: the global placer counted more fixed area in it than the region held and diverged.
+  After global placement each cell of the window, the interpolator and the trajectory that lies south of the north band now moves straight north into a slab of 20 rows above bank 3's access rows, where the legalizer settles it (``flow/ttd_channel/post_global_place.tcl``); bank 3's data registers move with them, since its pins face the north band, and the other banks' stay by their pins. On the placement that overflowed, this takes the nets across banks 2 and 3 from 313 to 251. A placement region for the window did not serve: the global placer counted more fixed area in it than the region held and diverged.
 
 Sizes are derived as follows.
 
