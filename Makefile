@@ -274,7 +274,7 @@ track-budget: place-iguazu_ttd
 # --record wrote to runs/signoff.csv).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-OWN_CHECKS := flat-timing flat-timing-broken \
+OWN_CHECKS := flat-timing flat-timing-broken corridor-coupling corridor-coupling-broken \
   $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
   $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
   $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level))
