@@ -13,12 +13,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 
+# The band's foot is the first row boundary above the banks.
 set foot 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set foot [expr {max($foot, [[$inst getBBox] yMax] + $halo)}]
+    set foot [expr {max($foot, [[$inst getBBox] yMax])}]
   }
 }
 set foot [expr {$row_height * int(ceil(double($foot) / $row_height))}]
