@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4, are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers and the Farrow coefficient sums (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4, are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -104,7 +104,6 @@ The output y is therefore the interpolated sample in units of half an input LSB,
 It cannot overflow, since the cubic's weights sum in magnitude to at most 1.25 for v in [0, 1).
 Intermediate widths are C3 19 bits, C2 and C1 20, C0 19, h2 24, h1 25 and h0 26 bits, all signed.
 The unit is pipelined to one multiply-add per stage (coefficients, h2, h1, h0, scaling).
-Each coefficient is computed as one sum of shifted taps (C3 as y2 + 2*y0 + y0 - ym1 - 2*y1 - y1), so that synthesis builds one carry-save tree and a single carry-propagate adder for it.
 
 Trajectory
 ~~~~~~~~~~
@@ -395,7 +394,7 @@ A margin of 0.40 ns, measured on run R15's layout, kept three more of the chain'
 On run R18's layout, with revision 0.1.4, that margin left the boundary registers 0.21 to 0.33 ns after the top's registers at their ports at the slow corner, and flat hold at the fast corner read -0.027 ns from the top's channel input ports into ``u_channel2`` against +0.101 ns from the partitions into the top.
 The margin is now 0.25 ns: half the difference, 0.064 ns at the fast corner, is 0.15 ns at the slow one, where the chain's buffers take 0.094 ns against 0.041 ns.
 The partition's fast view also reads hold into its input registers 0.066 ns better than flat timing of the same layouts with the same library (run R18, revision 0.1.3: +0.080 against +0.014 ns from ``ch2_in_data[10]``), and the top's flow repairs hold against that view, so the top repairs to a hold margin of 0.12 ns, the partition to 0.05 ns.
-The partitions' clock pins are not reached alike: ``u_channel0`` and ``u_channel3`` get the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires, so their boundary registers sit on either side of the top's.
+The partitions' clock pins are not reached alike: in run R15 ``u_channel0`` and ``u_channel3`` got the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires; in run R18 the four were reached within 0.06 ns of each other (0.835 to 0.891 ns at slow), and every partition's boundary registers sat after the top's.
 
 Reset distribution
 ------------------
@@ -438,12 +437,12 @@ The register file now decodes the command address as it captures it (commit 7cf0
 Run R16's worst setup path at the top ran from ``u_regs/command_address`` through the address compare into the queue's occupancy count (+0.089 ns), and 3.5 ns of it were the compare's gates driving 130 to 190 fF across the band.
 The decoded flag and the address load on the same strobe, so every output is unchanged cycle for cycle; the testbench and the mutants pass, and flat timing of run R17's layouts no longer shows the path among its worst, with either standard-cell Liberty revision.
 
-With revision 0.1.4 two paths missed setup on run R18's layouts, and the RTL changed again, cycle for cycle the same (``runs/r19_liberty_0_1_4.rst``):
+With revision 0.1.4 the top's worst path on run R18's layout (-0.181 ns) ran from ``command_pending`` through the strobe's decode, a fan-out buffer on 350 fF and the ``stop`` gates into the queue's flush and arbitration and on to ``occupancy``.
+The register file now decodes STOP and ARM as it captures a command, into registers of their own (commit b58cb90, ``runs/r19_liberty_0_1_4.rst``).
+It was proven equal to the RTL before it (``scripts/rtl_equiv.sh 0b7a6d5 ttd_core_regs``: Yosys matches the registers by name and proves the match by induction, 482 equivalences), a copy with one planted error failed the same proof (4 unproven), and the top's testbench, coverage, mutants and faults pass.
 
-- The register file decodes STOP and ARM as it captures a command, into registers of their own. The top's worst path (-0.181 ns) ran from ``command_pending`` through the strobe's decode, a fan-out buffer on 350 fF and the ``stop`` gates into the queue's flush and arbitration and on to ``occupancy``.
-- The interpolator writes each coefficient as one sum of shifted taps. The tripled taps, shared between coefficients, had been built as adders in series with each coefficient's own, and ``c3`` and ``c1`` missed by up to 0.163 ns in the partition.
-
-Each was proven equal to the RTL before it (``scripts/rtl_equiv.sh 0b7a6d5 ttd_core_regs`` and ``ttd_interpolator``: Yosys matches the registers by name and proves the match by induction, 482 and 2,216 equivalences), and a copy with one planted error failed the same proof (4 and 144 unproven); the testbench, coverage and mutants pass at the level that holds it.
+The partition's Farrow coefficients missed by up to 0.163 ns on run R18's layout with revision 0.1.4.
+Writing each coefficient as one sum of shifted taps (commit fdd4a0a, proven equal with 2,216 equivalences) gained 0.28 ns in a synthesis of the interpolator alone, but on the built partition the routed database read +0.14 ns of setup before the ECO round against +0.19 ns with the previous form, and the logic took 10,757 um2 more, so it was reverted; the previous form closes on the layout (run R19's record).
 
 Floorplan
 ---------

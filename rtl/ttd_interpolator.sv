@@ -29,12 +29,17 @@ module ttd_interpolator
 
   // COEFFICIENTS AND HORNER UNITS
 
-  // Polyphase j takes ym1, y0, y1, y2 from taps j + 3 down to j
+  // Polyphase j takes ym1, y0, y1, y2 from taps j + 3 down to j, so the tripled taps 2 and 3 serve both
   for (genvar component = 0; component < 2; component++) begin : g_component
     logic signed [15:0] value [5];
+    logic signed [17:0] triple [1:4];
 
     for (genvar tap = 0; tap < 5; tap++) begin : g_tap
       assign value[tap] = taps[tap][16 * component +: 16];
+    end
+
+    for (genvar tap = 1; tap < 5; tap++) begin : g_triple
+      assign triple[tap] = 18'(value[tap]) + (18'(value[tap]) <<< 1);
     end
 
     for (genvar polyphase = 0; polyphase < 2; polyphase++) begin : g_polyphase
@@ -44,19 +49,6 @@ module ttd_interpolator
       logic signed [18:0] c0;
       logic signed [17:0] sample;
 
-      logic signed [19:0] ym1;
-      logic signed [19:0] y0;
-      logic signed [19:0] y1;
-      logic signed [19:0] y2;
-
-      assign ym1 = 20'(value[polyphase + 3]);
-      assign y0  = 20'(value[polyphase + 2]);
-      assign y1  = 20'(value[polyphase + 1]);
-      assign y2  = 20'(value[polyphase]);
-
-      // Every coefficient is written as one sum of shifted taps, so that Yosys gives each its own
-      // carry-save tree and a single carry-propagate adder. A tripled tap shared between coefficients
-      // put a second carry chain in series on the path from the window.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           c3 <= '0;
@@ -64,10 +56,10 @@ module ttd_interpolator
           c1 <= '0;
           c0 <= '0;
         end else begin
-          c3 <= 19'(y2 + (y0 <<< 1) + y0 - ym1 - (y1 <<< 1) - y1);
-          c2 <= (ym1 <<< 1) + ym1 + (y1 <<< 1) + y1 - (y0 <<< 2) - (y0 <<< 1);
-          c1 <= (y1 <<< 2) + (y1 <<< 1) - (y0 <<< 1) - y0 - (ym1 <<< 1) - y2;
-          c0 <= 19'((y0 <<< 2) + (y0 <<< 1));
+          c3 <= 19'(value[polyphase]) - 19'(value[polyphase + 3]) + 19'(triple[polyphase + 2]) - 19'(triple[polyphase + 1]);
+          c2 <= 20'(triple[polyphase + 3]) + 20'(triple[polyphase + 1]) - (20'(triple[polyphase + 2]) <<< 1);
+          c1 <= (20'(triple[polyphase + 1]) <<< 1) - 20'(triple[polyphase + 2]) - (20'(value[polyphase + 3]) <<< 1) - 20'(value[polyphase]);
+          c0 <= 19'(triple[polyphase + 2]) <<< 1;
         end
       end
 
