@@ -6,6 +6,7 @@ Each row below is a fault that a worked case showed, with the fix that the speci
 A later review of the plan added rows P1 to P4, and a review of the changed floorplan rows F1 to F6.
 That review read a plan with 787.2 um partitions and a 200.34 um band; the outline built in runs R12 to R16 (806.4 um partitions, a 264.6 um band) followed from its findings F1 and F4 and from run R12's routes.
 The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip and a 54-row band) was reviewed again by a reviewer who had no part in it and was given the requirements and the changed plan, which added rows G1 to G8; the built outline has a 56-row band over a 30.24 um strip and no rows north of the queue macros, after findings G1 and G3.
+The changes for the kit's standard-cell Liberty revision 0.1.4 (its section of the plan, the register file's STOP and ARM registers, the partition clock margin, the top's hold margin and SRAM branch, the partition's north band and the last electrical repair) were reviewed by a reviewer who had no part in them and was given the requirements and the changed plan, which added rows H1 to H9.
 "Covered by" names the check as it stands in the repository; a row whose check has not run yet says so.
 
 .. list-table::
@@ -152,3 +153,48 @@ The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip
      - minor
      - The plan states the range; the built outline keeps the macros at 1,839.97 um.
      - The floorplan stage's connectivity check on each supply net; sign-off ``grid`` and ``ir`` in runs R17 and R18.
+   * - H1
+     - Every figure behind the changes for revision 0.1.4 came from run R18's layouts, built with revision 0.1.3, and no build held all the changes together.
+     - serious
+     - Run R19 builds every change at one commit from an empty build folder (``make signoff``).
+     - Run R19 (commit 0308c5c, empty build folder): the partition's whole run and release run pass; the top's timing and electrical groups, flat timing and the corridor check pass on its layout; the top's whole sign-off run had not ended when this row was written.
+   * - H2
+     - The top's hold margin was first argued from the partition's view of revision 0.1.3 against flat timing with 0.1.4, which counts the library change as the view's error, while the clock margin corrects the same path.
+     - moderate
+     - The view's error is measured with one library, 0.066 ns (run R18, 0.1.3: +0.080 ns on the view against +0.014 ns flat on ``ch2_in_data[10]``), and the margin is 0.05 + 0.066, 0.12 ns; the ECO round still repairs hold to 0.03 ns on the extracted layout.
+     - Run R19: the top's hold +0.107 ns at fast on the views, flat hold +0.027 ns at fast and +0.075 ns across the boundary; 697 hold buffers at the top's clock tree (run R18: 434).
+   * - H3
+     - The chain is trimmed in whole buffers (0.094 ns at slow, 0.041 ns at fast), so a margin 0.15 ns lower moves the fast corner by 0.041 or 0.082 ns, and the plan's sentence on ``u_channel0`` and ``u_channel3`` came from run R15, not from run R18's clock report.
+     - moderate
+     - The margin stays 0.25 ns, with the top's hold margin behind it for the paths into the partitions; the plan gives run R18's clock entries (0.835 to 0.891 ns).
+     - Run R19: no chain buffer removed; the boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (``make clock-report-iguazu_ttd``); flat hold across the boundary +0.075 ns at fast, flat setup across it +0.731 ns at slow.
+   * - H4
+     - Runs R17 and R18 built the same SRAM branch and read leads of 0.886 and 1.050 ns, so a fixed correction of 0.25 ns could give 0.64 ns and leave the queue's DIN hold to delay cells on its crowded input nets; run R18's record had counted three delay cells where its log and database hold four.
+     - moderate
+     - The branch aims 0.1 ns later, which centres the measured spread on the plan's 0.8 ns; the plan states the four cells.
+     - Run R19: a branch of three delay cells, the queue SRAMs 0.911 ns ahead of the registers (clock report); sign-off's timing group passes at the queue pins; worst SRAM input slew ``A_DIN[11]`` 0.531 ns (at most 0.595).
+   * - H5
+     - A placement region closes its box to every cell outside its group, so a region over the whole north band would push the trajectory, bank 3's access logic and the output registers out of it.
+     - serious
+     - No region: after global placement the cells of the window, the interpolator and the trajectory that lie south of the north band, and bank 3's data registers, move north into a 20-row slab (``flow/ttd_channel/post_global_place.tcl``). A small region for the window alone made the global placer diverge.
+     - Run R19: 531 cells moved, 202 nets across banks 2 and 3 (run R18: 238), global route without overflow, legalization without failure.
+   * - H6
+     - Holding the tap selection north pulls the data registers of banks 0 to 2 from their pins, on the partition's worst path of run R18 (``B_DOUT[16]`` to ``bank_data[16]``, +0.065 ns), and the overflow mixed the library change with the coefficient change.
+     - moderate
+     - The move leaves those registers where global placement put them. A partition built with revision 0.1.4 alone (commit 0b7a6d5) overflowed as well (3,366), so the library change alone causes it.
+     - Run R19's partition: setup +0.240 ns at slow, its worst path from ``bank_data[83]`` into ``c3[16]``, so every path from the banks' outputs into ``bank_data`` has more; global route without overflow.
+   * - H7
+     - A bare ``repair_design`` after global routing could size a hold delay cell into a buffer, repairs no hold afterwards and only prints what remains.
+     - serious
+     - The repair calls the flow's helpers with the platform's footprint matching (revision 0.1.4 keeps ``dlygate4sd3`` and ``buf`` apart) and repairs hold after it; sign-off's electrical, slack and antenna checks judge the result.
+     - Run R19: at the top the second repair found 9 slew and 12 capacitance violations and inserted 14 buffers, then 17 hold buffers; sign-off's electrical and slack groups pass; 24 slew and 11 capacitance pins remained before the ECO round (README, Open).
+   * - H8
+     - The timing gain of both RTL changes was shown only at unit level, and the coefficient sums add area (+3.3% of the interpolator).
+     - moderate
+     - Both were built: the coefficient sums read +0.14 ns of routed setup against +0.19 ns for the previous form and took 10,757 um2 more, so they were reverted; the register file's STOP and ARM registers stay.
+     - Partition trials at commit 081d4a3 (routed +0.14 against +0.19 ns); run R19's partition +0.240 ns at sign-off; the top's worst path no longer the queue occupancy (+0.143 ns).
+   * - H9
+     - The plan said the partition's SRAM branch aims 0.3 ns ahead (0.1 ns since run R13) and stated a tool's behaviour as part of the specification.
+     - minor
+     - The plan now gives the branch's history; the coefficient sums are reverted and recorded as a trial.
+     - Read against ``flow/ttd_channel/config.mk`` and ``rtl/ttd_interpolator.sv``.

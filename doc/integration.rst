@@ -129,15 +129,15 @@ Estimates
   The SRAM fast view is characterized at -55 C and the standard cells at -40 C, so the fast corner pairs the two temperatures.
 - The top is timed against the partition's abstract (LEF) and its Liberty views, written for each corner in a session of its own from the partition's final database and its extraction.
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
-- The top's tree is balanced to the insertion delay of the partition's slow view less a 0.40 ns margin, measured between estimate and extraction on run R15's layout (run R08's 0.65 ns before).
+- The top's tree is balanced to the insertion delay of the partition's slow view less a 0.25 ns margin, measured on run R18's layout (0.40 ns from run R15's, 0.65 ns from run R08's), and the top repairs hold to 0.12 ns, since the partition's fast view reads hold into its input registers 0.066 ns better than flat timing.
 - The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge; the partition sizes its own fan-out from ``rst_n`` the same way (run R17).
-- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart, each level against the other's absence, so their coupling is in neither level's parasitics nor in flat timing.
+- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on run R19's layouts the coupling moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition (``runs/r19_liberty_0_1_4.rst``).
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 
 Layout figures
 --------------
 
-Slow corner and ``func`` unless noted, from the run records (``runs/r18_release_1_2.rst``).
+Slow corner and ``func`` unless noted, from the run records (``runs/r18_release_1_2.rst``), for release 1.2 as judged with revision 0.1.3 of the standard-cell Liberty; run R19's figures with revision 0.1.4 are in its record.
 
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
@@ -165,12 +165,11 @@ static IR drop, top to the partition pins (at most 1.5%)            VDD 0.226%, 
 Open items
 ----------
 
-Both levels are signed off in run R18, release 1.2 (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build.
+Release 1.2 is signed off in run R18 with revision 0.1.3 of the standard-cell Liberty (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build.
+A chip STA with the kit's revision 0.1.4 sees release 1.2's layouts miss setup by 0.181 ns at slow (the top's queue occupancy count and the partitions' Farrow coefficients) and hold by 0.027 ns at fast (``u_channel2``'s input registers).
+Run R19 builds the block for revision 0.1.4: its partition is signed off (whole run and release run), and its top meets sign-off's timing and electrical groups and flat timing; release 1.3 will carry both levels' sign-off, release runs and hand-off views of one build.
 These items stand open, as the README lists them:
 
-- Flat timing of both final netlists passes (run R18). The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
-- The partitions' boundary registers sit +0.21 to +0.32 ns after the top's registers at their ports (run R18); flat hold from the top's channel input ports into the partitions passes by 0.014 ns at fast, and the partition clock margin (0.40 ns) has not been measured again on this outline.
-- The queue SRAMs take the clock 1.050 ns before the top's registers at slow (run R18), further ahead than the plan's 0.8 ns; sign-off's setup and hold at the queue pass.
-- The top's wires over a partition's corridor couple to the partition's wiring below them, and neither level's extraction, nor flat timing, holds that coupling.
-- Both levels are judged with the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R18's layouts misses setup by 0.181 ns at slow on 47 endpoints (the top's queue occupancy count and the partitions' Farrow coefficient registers) and hold by 0.027 ns at fast on 11 of ``u_channel2``'s input registers (``input_word``), from the top's channel input ports. A chip STA with revision 0.1.4 would see these.
+- The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
+- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow (run R19), against the plan's 0.8 ns; sign-off's setup and hold at the queue pass.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.

@@ -372,7 +372,7 @@ Delay cells on the SRAM inputs cover the rest of the DIN hold.
 The project's skew script measures the offset at each corner.
 On the first final layouts it read 0.53 ns in the partition and 0.98 ns at the top's queue macros at the slow corner (runs R07 and R08): the branch's delay cells are chosen on placement parasitics, and the partition's lead fell short of the plan.
 The partition's branch then aimed 0.3 ns further ahead; with a clock buffer every 200 um its registers moved earlier too, and the lead read 0.82 ns in the partition and 0.99 ns at the queue macros (run R09). Once the root buffer drove the long wire (below), 0.1 ns further ahead was enough (``MACRO_CLOCK_LEAD_MARGIN`` in the partition's ``config.mk``, from run R13 on).
-At the top the estimate errs the other way, by a varying amount: runs R17 and R18 built the same branch of four delay cells for a lead of 0.832 ns at placement, and their extracted layouts read 0.886 and 1.050 ns (run R18's record had counted three cells; its clock-tree log and final database hold four). The top's branch therefore aims 0.1 ns later (``MACRO_CLOCK_LEAD_MARGIN`` -0.1), which centres that spread on 0.8 ns.
+At the top the estimate errs the other way, by a varying amount: runs R17 and R18 built the same branch of four delay cells for a lead of 0.832 ns at placement, and their extracted layouts read 0.886 and 1.050 ns (run R18's record had counted three cells; its clock-tree log and final database hold four). The top's branch therefore aims 0.1 ns later (``MACRO_CLOCK_LEAD_MARGIN`` -0.1), which centres that spread on 0.8 ns; in run R19 it held three delay cells and the queue macros were clocked 0.911 ns ahead.
 
 The branch's delay cells stand ahead of its root buffer, beside the clock port, so that the root's ``sg13g2_buf_16`` drives the wire to the SRAMs.
 In run R12 they stood after it, and the queue macros, moved to the band's west end 1 mm from the port, were clocked 0.10 ns after the top's registers: the last delay cell drove that wire, and the extracted branch came out 0.9 ns later than its placement estimate.
@@ -394,6 +394,7 @@ A margin of 0.40 ns, measured on run R15's layout, kept three more of the chain'
 On run R18's layout, with revision 0.1.4, that margin left the boundary registers 0.21 to 0.33 ns after the top's registers at their ports at the slow corner, and flat hold at the fast corner read -0.027 ns from the top's channel input ports into ``u_channel2`` against +0.101 ns from the partitions into the top.
 The margin is now 0.25 ns: half the difference, 0.064 ns at the fast corner, is 0.15 ns at the slow one, where the chain's buffers take 0.094 ns against 0.041 ns.
 The partition's fast view also reads hold into its input registers 0.066 ns better than flat timing of the same layouts with the same library (run R18, revision 0.1.3: +0.080 against +0.014 ns from ``ch2_in_data[10]``), and the top's flow repairs hold against that view, so the top repairs to a hold margin of 0.12 ns, the partition to 0.05 ns.
+In run R19, with revision 0.1.4 at every stage, the chain kept all its buffers, the boundary registers sat -0.087 to +0.055 ns from the top's registers at their ports, and flat hold across the boundary read +0.075 ns at the fast corner (setup +0.731 ns at slow).
 The partitions' clock pins are not reached alike: in run R15 ``u_channel0`` and ``u_channel3`` got the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires; in run R18 the four were reached within 0.06 ns of each other (0.835 to 0.891 ns at slow), and every partition's boundary registers sat after the top's.
 
 Reset distribution

@@ -78,4 +78,11 @@ R17    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.66     0.00    
 R18    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.06     0.00       +0.042     --        0      empty build folder; equal to R17; SIGNOFF PASS, release PASS
 R18    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     diodes at gates over 150 um from their drivers (2,391)
 R18    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.10     0.00       +0.078     --        0      release 1.2; ECO round ends; SIGNOFF PASS; flat: +0.08 / +0.01
+R19    ttd_channel  8, 806.4 x 1,712.34       sign-off        -0.16     -0.72      +0.010     --        --     R18's layout with revision 0.1.4 (timing only): Farrow c3, c1
+R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        -0.18     -0.61      +0.055     --        --     R18's layout with revision 0.1.4 (timing only): queue occupancy
+R19    ttd_channel  8, 806.4 x 1,712.34       global route    --        --         --         3,366     --     revision 0.1.4 alone (commit 0b7a6d5); 313 nets across banks 2, 3
+R19    ttd_channel  8, 806.4 x 1,712.34       global route    -0.15     -0.70      --         0         --     window north, coefficient sums (081d4a3); routed +0.14 before ECO
+R19    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.033     --        0      empty build, 0308c5c, revision 0.1.4; SIGNOFF PASS, release PASS
+R19    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     clock margin 0.25, hold margin 0.12 (697 hold buffers); 2,428 diodes
+R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        --     revision 0.1.4; timing and electrical groups pass; flat: +0.14 / +0.03
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -4,9 +4,9 @@ Iguazu-TTD is the true-time-delay steering block of a LEO ground-terminal receiv
 It delays four subarray channels by programmed, slowly moving amounts (up to 8.5 us, with a cubic Lagrange interpolator for the fraction) and sums them into one beam, two complex samples per clock.
 Four identical hardened partitions `ttd_channel` (each a 2,048-sample ring in four two-port 512x32 SRAMs, the trajectory integrators and four Farrow units) stand under the top `iguazu_ttd`, which holds the segment queue (two 256x32 SRAMs), the time base, the beam unit, the control-ring slave and the front-end's through bus.
 
-![Floorplan of the top from run R18's final databases (release 1.2): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
+![Floorplan of the top from run R19's final databases (commit 0308c5c, revision 0.1.4): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
 
-The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from both levels' final databases of run R18, the build of release 1.2 (the partitions' cells in grey, the top's coloured by unit).
+The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from both levels' final databases of run R19, the build for revision 0.1.4 (the partitions' cells in grey, the top's coloured by unit); release 1.2's layout (run R18) has the same floorplan.
 
 ## Releases and what is signed off
 
@@ -19,7 +19,19 @@ The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from bot
 
 Release 1.2 carries the outline of run R17 (`runs/r17_area_recovery.rst`), which recovered the top's area: the partitions leave the top a 117.6 um corridor on Metal5 along their north edge, the gaps between and beside them are 10.08 um, and a 30.24 um routing strip without rows lies under a 56-row band, so the die is 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1) with the top's logic at 50.6% of its rows. A track budget (`make track-budget`) judged every outline at placement, and global routing after it. Run R17 could not finish the top's ECO round: detailed routing left 37 nets over the antenna ratio, where it had hopped long single-layer wires over blocked tracks that global routing had judged protected by their drivers, and the router's repair rerouted each whole net through the band and stalled. Run R18 puts a diode beside each gate more than 150 um from its net's driver before global routing (2,391 diodes): 8 nets failed after detailed routing, and the ECO round cleared them in about 20 minutes.
 
+Release 1.2 was built and judged with the flow platform's copy of the standard-cell Liberty, revision 0.1.3; its records stay as written. The locked limits of both levels now name the three corners with the kit's own copy, revision 0.1.4, and every stage of the flow and every own check reads it (`doc/plan.rst`, Standard-cell library). On release 1.2's layouts revision 0.1.4 fails setup at both levels (partition -0.163 ns at the Farrow coefficients, top -0.181 ns at the queue occupancy count) and flat hold at fast by 0.027 ns into `u_channel2` (`runs/r19_liberty_0_1_4.rst`). Release 1.3, on revision 0.1.4, is not built yet: run R19 is the build of commit 0308c5c from an empty build folder with the fixes below, and its figures are the ones given for it here.
+
+- The register file decodes STOP and ARM as it captures a command (cycle for cycle the same, proven by `scripts/rtl_equiv.sh`), which takes the top's worst path off the decode.
+- The partition moves the window's gates, stray Farrow and trajectory cells and bank 3's data registers into the north band after global placement: with revision 0.1.4 alone the placer had taken them south, 313 nets crossed banks 2 and 3 against 306 strip tracks, and global routing overflowed 3,366 times; run R19's placement has 202 and no overflow.
+- The partition clock margin is measured again on run R18's layout (0.40 to 0.25 ns), the top repairs hold to 0.12 ns to cover the partition view's measured optimism, and the queue SRAM branch aims 0.1 ns later.
+- Both levels repeat the flow's slew and capacitance repair on the final global routes.
+- A new own check, `make corridor-coupling`, extracts each level with the other level's wiring in the partitions' corridor and times both.
+
+Run R19's partition is `SIGNOFF PASS ttd_channel: 30 passed` with revision 0.1.4 (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns), and its release run `SIGNOFF PASS ttd_channel: 31 passed`. The top of run R19 meets sign-off's timing and electrical groups with revision 0.1.4 (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. The top's whole sign-off run of run R19 had not ended when these figures were committed, so the top has no R19 verdict yet.
+
 Release 1.1 is commit 1639acb (tag `release-1.1`, run R16): `ttd_channel` SIGNOFF PASS, `iguazu_ttd` SIGNOFF OPEN on the die-area goal alone (6.765 mm2 against at most 6.6 mm2). Release 1.0 is commit 0456ef6 (run R15).
+
+The table gives release 1.2 as signed off with revision 0.1.3 (run R18).
 
 | target | measured | run |
 |---|---|---|
@@ -43,19 +55,17 @@ Release 1.1 is commit 1639acb (tag `release-1.1`, run R16): `ttd_channel` SIGNOF
 | throughput two beam samples per clock | 2.0 | R18 |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells per partition at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 at the top | R01 |
 
-RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the applied gain (commit a28437c, then one copy for each component from commit b48068d) and the register file's command decode at capture (commit 7cf068b, cycle for cycle the same, taking the address compare off the top's worst setup path) are the only changes after it (`doc/plan.rst`, RTL freeze).
+RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the applied gain (commit a28437c, then one copy for each component from commit b48068d) the register file's command decode at capture (commit 7cf068b, cycle for cycle the same, taking the address compare off the top's worst setup path) and its STOP and ARM registers (commit b58cb90, cycle for cycle the same, taking the strobe's decode off the top's worst path with revision 0.1.4) are the only changes after it (`doc/plan.rst`, RTL freeze).
 
 ## Open
 
-- The partitions' boundary registers sit +0.21 to +0.32 ns after the top's registers at their ports (run R18), as in run R15 before the clock margin was measured again; flat hold from the top's channel input ports into `u_channel2`'s input registers passes by 0.014 ns at fast. The margin (0.40 ns) was measured on run R15's outline and is not measured again on this one (review row G5).
-- The queue SRAMs take the clock 1.050 ns ahead of the top's registers at slow (run R18; run R17 0.886 ns), further ahead than the plan's 0.8 ns. The tree's SRAM branch has three delay cells where run R17's had four, and why the tree builder chose so is not traced. Sign-off's setup and hold at the queue pass.
-- The top's flow result before its ECO round broke the slew limit on 13 pins in run R18 (worst 5.73 ns on a queue write-slot net of 0.87 pF), where run R17's did not: the flow's repair counts each antenna diode as a load of 1 against the fan-out limit. The ECO round repaired them all; the flow itself does not.
-- Eight nets still failed the antenna ratio after the top's detailed routing in run R18, six of them with a diode 6 to 123 um from the failing gate that the router joined on the driver's side of a hop; the ECO round's repair reroutes such nets whole.
-- Coupling between the top's wires over a partition's corridor and the partition's wiring below is in neither level's extraction, nor in flat timing.
-- Both levels are judged with the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4, flat timing of run R18's layouts in mode `func` reads setup -0.181 ns at slow (47 endpoints: the top's queue occupancy count, `u_queue/occupancy[16]` and `[17]`, back among them after run R17's, and the partitions' Farrow coefficient registers, -0.163 ns) and hold -0.027 ns at fast (11 of `u_channel2`'s input registers, from the top's channel input ports). Neither level has been closed against revision 0.1.4.
+- Release 1.3 is not made: run R19's top sign-off verdict, the release runs of the top and the hand-off views of one build on revision 0.1.4 are still to come (`runs/r19_liberty_0_1_4.rst`).
+- The top's flow result before its ECO round still breaks the electrical limits (run R19: 24 pins over the slew limit, 11 over the capacitance limit). A second repair on the final global routes fixed the nets of run R18 (`u_queue/write_slot[3]`), but the worst now are three ring outputs whose long-net diode stays on the driver's side of the repair's long-wire buffer; placing those diodes after the repair left other nets over the limit in a trial, so the ECO round still meets the limits.
+- Nine nets failed the antenna ratio after the top's detailed routing in run R19 (run R18: 8); the ECO round's repair cleared them.
+- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in run R19 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns), and the partition's port-register skew rose to 0.464 ns of the 0.5 ns limit; why the tree reaches bank 3's registers that early is not traced.
 - The utilization targets count every row: the partition's 51.9% includes the rows under its side-strip blockages (59% on the rows that take cells) and the top's includes the south strip's port-buffer rows (review rows F1, F2, G1, G2).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
-- Three mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
+- Four mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons. The fourth, a lost reset on a partition's `u_trajectory.d2` at the top, is new with the register file's change.
 - The locked cell counts (36,000 per partition) are about twice the requirements' estimate of 18,000; the design at `FRAC_BITS` 8 has 25,270 logic cells per partition.
 
 ## Using it
@@ -63,7 +73,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
-- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16 and R18 ran plain `make signoff` and the release runs after it. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
+- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16 and R18 ran plain `make signoff` and the release runs after it. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
 - `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: three in the partition, one at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
