@@ -186,8 +186,8 @@ The changes for the kit's standard-cell Liberty revision 0.1.4 (its section of t
    * - H7
      - A bare ``repair_design`` after global routing could size a hold delay cell into a buffer, repairs no hold afterwards and only prints what remains.
      - serious
-     - The repair calls the flow's helpers with the platform's footprint matching (revision 0.1.4 keeps ``dlygate4sd3`` and ``buf`` apart) and repairs hold after it; sign-off's electrical, slack and antenna checks judge the result.
-     - Run R19: at the top the second repair found 9 slew and 12 capacitance violations and inserted 14 buffers, then 17 hold buffers; sign-off's electrical and slack groups pass; 24 slew and 11 capacitance pins remained before the ECO round (README, Open).
+     - The repair and the hold repair after it match footprints (revision 0.1.4 keeps ``dlygate4sd3`` and ``buf`` apart); run R19 called the flow's helpers, which pass the platform's setting only before global routing, so its repair ran without it; sign-off's electrical, slack and antenna checks judge the result.
+     - Run R19: at the top the second repair found 9 slew and 12 capacitance violations and inserted 14 buffers, then 17 hold buffers; no delay cell of either level changed its cell between the clock-tree and global-route databases; sign-off's electrical and slack groups pass; 24 slew and 11 capacitance pins remained before the ECO round (README, Open).
    * - H8
      - The timing gain of both RTL changes was shown only at unit level, and the coefficient sums add area (+3.3% of the interpolator).
      - moderate

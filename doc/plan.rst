@@ -535,7 +535,7 @@ Power and layers
   Global routing judges a long net as one wire on its layer, which its driver's diffusion protects, and its antenna repair then finds nothing to do; detailed routing hops such a wire over a blocked track, and the gate's side of the hop is joined to the driver only when the upper layer is etched.
   So a diode also goes beside each gate more than 150 um (``ANTENNA_REACH``) from its net's driver: 2,391 diodes in run R18, where 37 nets had failed the ratio after detailed routing in run R17 and 8 did in run R18, which the ECO round's repair cleared.
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
-- The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, with the platform's footprint matching, repair hold again and route the changed nets again (``flow/common/post_global_route.tcl``); on run R18's database such a second repair inserted 15 buffers and left no violation.
+- The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in run R19 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
 
 Delay range and rate limits
 ---------------------------

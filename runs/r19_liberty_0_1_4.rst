@@ -143,7 +143,7 @@ The flow's electrical result
 Run R18's global-routed top (``5_1_grt.odb``) already broke the slew and capacitance limits by the flow's own estimate: ``u_queue/write_slot[3]`` drove 0.704 pF of wire from a ``sdfrbpq_1`` (4.50 ns of slew), through a long-wire buffer that sat at the far end.
 The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and the later steps leave such nets.
 A second ``repair_design`` on that database inserted 15 buffers and left no violation.
-Both levels now repeat the flow's repair on the final global routes, with the platform's footprint matching (revision 0.1.4 keeps ``dlygate4sd3`` and ``buf`` apart), repair hold again and route the changed nets again (``flow/common/post_global_route.tcl``).
+Both levels now repeat the flow's repair on the final global routes, repair hold again and route the changed nets again (``flow/common/post_global_route.tcl``). Run R19 called the flow's helpers there, which pass the platform's footprint matching only in the stages before global routing, so its repair ran without it; comparing each level's clock-tree and global-route databases, no delay cell changed its cell. The repair now asks for footprint matching itself (after run R19), so that no delay cell can become a buffer.
 
 Run R19's build
 ---------------
@@ -228,6 +228,13 @@ Own checks on run R19's layouts, run from a second working tree at the same comm
                     boundary registers -0.087 to +0.055 ns from the top's registers at their ports
                     (run R18: +0.209 to +0.323 ns)
 
+   corridor twin    failed as it must: with the plates and 5 times the capacitance on every class net the
+                    partition's setup read -8.299 ns (coupling -8.539 ns) and the top's through bus -3.642 ns
+   scan shift       every chain of both levels' final netlists; both twins failed
+   four-state       both levels; both twins failed
+   targets          partition: 51.9% of its rows by the synthesized logic (389,169 um2), no fill above
+                    Metal5; its twin failed. The top's target check needs its sign-off's reports (below).
+
 The corridor's coupling by class at the top (nominal extraction):
 
 .. code-block:: text
@@ -241,7 +248,7 @@ The corridor's coupling by class at the top (nominal extraction):
 
 The flow's result still broke the electrical limits before the ECO round, on other nets than in run R18 (``u_queue/write_slot[3]`` is repaired now).
 The worst were three of the ring's outputs (``u_ring/ring_out_data[1]`` drove 0.82 pF by global routing's estimate, 5.4 ns of slew): the net's long-net diode, placed before global routing beside the far gate, stayed on the driver's side when the flow's repair split the net with a long-wire buffer, so the driver still drove the wire out to the diode.
-A trial on run R19's clock-tree database placed the long-net diodes after the last repair instead: global routing still had no overflow, but the report after it showed at least 26 pins over the slew limit on other nets (up to 4.6 ns, ``u_ring`` and ``u_beam`` nets with diodes), so the change was not kept. The ECO round remains the step that meets the limits.
+A trial on run R19's clock-tree database placed the long-net diodes after the last repair instead: global routing still had no overflow, but the report after it showed at least 26 pins over the slew limit on other nets (up to 4.6 ns, ``u_ring`` and ``u_beam`` nets with diodes), so the change was not kept. A second trial joined each long-net diode back to its gate's net after the flow's repair (213 diodes had been left on the wrong net); the flow's next repair then stopped with ``EST-0104`` (inconsistent parasitics state), whether the pins were moved in the database or through the timer's netlist commands, and that change was not kept either. The ECO round remains the step that meets the limits.
 
 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +276,6 @@ What did not run, and what is open
 ----------------------------------
 
 - The top's whole sign-off run (``make signoff``'s ``signoff-iguazu_ttd``, started 19:25 UTC) and the own checks that ``make signoff`` runs after it had not ended when this record was committed, so run R19 has no verdict for the top and no top release run. The figures above for the top come from sign-off's timing and electrical groups and from the own checks run separately on the same layouts; the top's drc, lvs, antenna, ir, power and goals are not judged in this record.
-- The own checks run separately: flat timing and its twin, the clock reports, the corridor check, and the scan-shift, four-state and target checks listed in the runs table; the top's target check needs the top's sign-off reports and did not run.
+- The own checks were run separately, on the same layouts: flat timing and its twin, the clock reports, the corridor check and its twin, scan shift and four-state at both levels with their twins, and the partition's target check with its twin. The top's target check and its twin need the top's sign-off reports and did not run.
 - Release 1.3 is not made: it needs the top's sign-off and release runs and the hand-off views of one build.
 - The flow's result before the top's ECO round still breaks the slew and capacitance limits (24 and 11 pins).

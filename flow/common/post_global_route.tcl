@@ -3,16 +3,17 @@
 # recovery and antenna repair, and those left long nets over both limits
 # (run R18: 13 pins at the top, up to 5.7 ns of slew behind a buffer that the
 # timing repair had moved), which only the ECO round then repaired. The
-# flow's own repair runs once more on the final global routes, with the
-# platform's footprint matching, so that no delay cell becomes a buffer, and
-# hold is repaired again on the nets it buffered.
+# repair runs once more on the final global routes, and hold is repaired
+# again on the nets it buffered. Both match footprints, so that no delay cell
+# becomes a buffer: the flow's helpers pass the platform's setting in the
+# stages before global routing only, and run R19's repair here ran without it.
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -verbose -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper -hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

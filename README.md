@@ -60,7 +60,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 ## Open
 
 - Release 1.3 is not made: run R19's top sign-off verdict, the release runs of the top and the hand-off views of one build on revision 0.1.4 are still to come (`runs/r19_liberty_0_1_4.rst`).
-- The top's flow result before its ECO round still breaks the electrical limits (run R19: 24 pins over the slew limit, 11 over the capacitance limit). A second repair on the final global routes fixed the nets of run R18 (`u_queue/write_slot[3]`), but the worst now are three ring outputs whose long-net diode stays on the driver's side of the repair's long-wire buffer; placing those diodes after the repair left other nets over the limit in a trial, so the ECO round still meets the limits.
+- The top's flow result before its ECO round still breaks the electrical limits (run R19: 24 pins over the slew limit, 11 over the capacitance limit). A second repair on the final global routes fixed the nets of run R18 (`u_queue/write_slot[3]`), but the worst now are three ring outputs whose long-net diode stays on the driver's side of the repair's long-wire buffer; placing those diodes after the repair left other nets over the limit in a trial, and joining them back to their gates' nets made the flow's next repair stop on an inconsistent parasitics state, so the ECO round still meets the limits.
 - Nine nets failed the antenna ratio after the top's detailed routing in run R19 (run R18: 8); the ECO round's repair cleared them.
 - The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in run R19 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns), and the partition's port-register skew rose to 0.464 ns of the 0.5 ns limit; why the tree reaches bank 3's registers that early is not traced.
 - The utilization targets count every row: the partition's 51.9% includes the rows under its side-strip blockages (59% on the rows that take cells) and the top's includes the south strip's port-buffer rows (review rows F1, F2, G1, G2).
