@@ -157,7 +157,7 @@ The changes for the kit's standard-cell Liberty revision 0.1.4 (its section of t
      - Every figure behind the changes for revision 0.1.4 came from run R18's layouts, built with revision 0.1.3, and no build held all the changes together.
      - serious
      - Run R19 builds every change at one commit from an empty build folder (``make signoff``).
-     - Run R19 (commit 0308c5c, empty build folder): the partition's whole run and release run pass; the top's timing and electrical groups, flat timing and the corridor check pass on its layout; the top's whole sign-off run had not ended when this row was written.
+     - Run R19 (commit 0308c5c, empty build folder): the partition's whole run and release run pass; the top's timing and electrical groups, flat timing and the corridor check pass on its layout; the top's whole run is ``SIGNOFF PASS`` (31 passed).
    * - H2
      - The top's hold margin was first argued from the partition's view of revision 0.1.3 against flat timing with 0.1.4, which counts the library change as the view's error, while the clock margin corrects the same path.
      - moderate

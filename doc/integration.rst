@@ -167,7 +167,7 @@ Open items
 
 Release 1.2 is signed off in run R18 with revision 0.1.3 of the standard-cell Liberty (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build.
 A chip STA with the kit's revision 0.1.4 sees release 1.2's layouts miss setup by 0.181 ns at slow (the top's queue occupancy count and the partitions' Farrow coefficients) and hold by 0.027 ns at fast (``u_channel2``'s input registers).
-Run R19 builds the block for revision 0.1.4: its partition is signed off (whole run and release run), and its top meets sign-off's timing and electrical groups and flat timing; release 1.3 will carry both levels' sign-off, release runs and hand-off views of one build.
+Run R19 builds the block for revision 0.1.4: both levels are ``SIGNOFF PASS`` in its whole runs and the partition's release run passes; release 1.3 will carry both levels' sign-off, release runs and hand-off views of one build.
 These items stand open, as the README lists them:
 
 - The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.

@@ -197,17 +197,19 @@ Built whole on the partition's views from 18:13 to 19:25 UTC.
                    limit and 11 over the capacitance limit; 26 cells changed, 11 drivers upsized,
                    3 capacitance buffers; antennas repaired to 0 (about 27 minutes)
 
-Sign-off's timing and electrical groups on the final database (``signoff run --only timing,electrical``, own ``--out``, 19:27 UTC):
+The top's whole sign-off run in ``make signoff``, 19:25 to 20:41 UTC, and the same figures from an earlier run of sign-off's timing and electrical groups alone (own ``--out``, 19:27 UTC), which the own checks below read:
 
 .. code-block:: text
 
-   SIGNOFF PARTIAL iguazu_ttd: 8 passed (parasitics, electrical, corners, slack, clocks, exceptions,
-                   constrained, sdc)
+   SIGNOFF PASS iguazu_ttd: 31 passed; not applicable: frozen, rebuilt, record
    setup/func/slow   +0.143 ns (u_band1/sample_valid to u_beam/g_component[3].sum[18]); R18's layout with 0.1.4: -0.181 ns
    hold/func/fast    +0.107 ns (u_channel1/smp_out_valid to u_band1/sample_valid)
    electrical        worst slew u_queue/u_queue_sram_high/u_macro/A_DIN[11] 0.531 ns (at most 0.595),
                      worst load 282.4 fF, worst fan-out 6
    clocks            clock slew 79.3 ps at typical; port-register skew 0.064 ns at slow
+   ir                VDD 0.263%, VSS 0.320% (run R18: 0.226%, 0.288%); drc 590 rules, lvs, antenna, routing pass
+   goals             die 6.538 mm2, latency 18 cycles, 2 beam samples per clock
+   mutants           29 of 30 caught (survivor: u_channel2.u_trajectory.d2 never reset), control 19 of 20
 
 The queue occupancy count no longer appears among the top's worst paths.
 
@@ -265,6 +267,7 @@ Release 1.2 (run R18) was judged with revision 0.1.3, run R19 with 0.1.4; each c
    partition power                               62.663 mW             63.331 mW
    partition wire                                1,247,700 um          1,211,085 um
    top setup on the views (slow)                 +0.105 ns             +0.143 ns
+   top static IR drop (VDD / VSS)                0.226% / 0.288%       0.263% / 0.320%
    top hold on the views (fast)                  +0.078 ns             +0.107 ns
    flat setup (func, slow)                       +0.078 ns             +0.143 ns
    flat hold (func, fast)                        +0.014 ns             +0.027 ns
@@ -275,7 +278,8 @@ Release 1.2 (run R18) was judged with revision 0.1.3, run R19 with 0.1.4; each c
 What did not run, and what is open
 ----------------------------------
 
-- The top's whole sign-off run (``make signoff``'s ``signoff-iguazu_ttd``, started 19:25 UTC) and the own checks that ``make signoff`` runs after it had not ended when this record was committed, so run R19 has no verdict for the top and no top release run. The figures above for the top come from sign-off's timing and electrical groups and from the own checks run separately on the same layouts; the top's drc, lvs, antenna, ir, power and goals are not judged in this record.
-- The own checks were run separately, on the same layouts: flat timing and its twin, the clock reports, the corridor check and its twin, scan shift and four-state at both levels with their twins, and the partition's target check with its twin. The top's target check and its twin need the top's sign-off reports and did not run.
-- Release 1.3 is not made: it needs the top's sign-off and release runs and the hand-off views of one build.
+- The top has no release run in run R19, and no hand-off views were written from its build.
+- ``make signoff`` ran its own checks after the top's sign-off: flat timing and its twin passed there as well; the later ones had not ended when this record was committed.
+- Before the top's whole run ended, the own checks were run separately on the same layouts: flat timing and its twin, the clock reports, the corridor check and its twin, scan shift and four-state at both levels with their twins, and the partition's target check with its twin (all as listed above). The top's target check needs the top's sign-off reports and ran only in ``make signoff``.
+- Release 1.3 is not made: it needs the top's release run and the hand-off views of one build. Commit 9e42727 changes the last repair at global routing after run R19 (footprint matching), so the release is built again.
 - The flow's result before the top's ECO round still breaks the slew and capacitance limits (24 and 11 pins).

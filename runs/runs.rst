@@ -84,5 +84,5 @@ R19    ttd_channel  8, 806.4 x 1,712.34       global route    --        --      
 R19    ttd_channel  8, 806.4 x 1,712.34       global route    -0.15     -0.70      --         0         --     window north, coefficient sums (081d4a3); routed +0.14 before ECO
 R19    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.033     --        0      empty build, 0308c5c, revision 0.1.4; SIGNOFF PASS, release PASS
 R19    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     clock margin 0.25, hold margin 0.12 (697 hold buffers); 2,428 diodes
-R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        --     revision 0.1.4; timing and electrical groups pass; flat: +0.14 / +0.03
+R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        0      empty build, 0308c5c, revision 0.1.4; SIGNOFF PASS; flat: +0.14 / +0.03
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

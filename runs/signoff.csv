@@ -3,32 +3,32 @@ iguazu_ttd,bench_beam_samples_per_clock,2
 iguazu_ttd,bench_latency_cycles,18
 iguazu_ttd,bench_steady_end_ns,46293
 iguazu_ttd,bench_steady_start_ns,18991
-iguazu_ttd,cell_area_um2,372970
+iguazu_ttd,cell_area_um2,379513
 iguazu_ttd,core_area_um2,6.53646e+06
 iguazu_ttd,die_area_um2,6.53837e+06
-iguazu_ttd,excepted_endpoints,4914
+iguazu_ttd,excepted_endpoints,4966
 iguazu_ttd,exceptions,8
-iguazu_ttd,hold_slack_ns,0.078277
+iguazu_ttd,hold_slack_ns,0.10728
 iguazu_ttd,max_delays_ns,58.695
 iguazu_ttd,period_ns,8.695
-iguazu_ttd,power_mw,292.863
-iguazu_ttd,setup_slack_ns,0.104976
-iguazu_ttd,synth_cells,15831
-iguazu_ttd,timed_endpoints,16595
-iguazu_ttd,wire_length_um,2.1643e+06
+iguazu_ttd,power_mw,297.276
+iguazu_ttd,setup_slack_ns,0.142504
+iguazu_ttd,synth_cells,15787
+iguazu_ttd,timed_endpoints,16642
+iguazu_ttd,wire_length_um,2.25812e+06
 ttd_channel,bench_beam_samples_per_clock,2
 ttd_channel,bench_latency_cycles,18
 ttd_channel,bench_steady_end_ns,46293
 ttd_channel,bench_steady_start_ns,18991
-ttd_channel,cell_area_um2,433094
+ttd_channel,cell_area_um2,435249
 ttd_channel,core_area_um2,1.37919e+06
 ttd_channel,die_area_um2,1.38083e+06
 ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,2
-ttd_channel,hold_slack_ns,0.041802
+ttd_channel,hold_slack_ns,0.032655
 ttd_channel,period_ns,8.695
-ttd_channel,power_mw,62.6631
-ttd_channel,setup_slack_ns,0.064785
+ttd_channel,power_mw,63.3312
+ttd_channel,setup_slack_ns,0.239669
 ttd_channel,synth_cells,32092
 ttd_channel,timed_endpoints,10592
-ttd_channel,wire_length_um,1.2477e+06
+ttd_channel,wire_length_um,1.21109e+06

@@ -27,7 +27,7 @@ Release 1.2 was built and judged with the flow platform's copy of the standard-c
 - Both levels repeat the flow's slew and capacitance repair on the final global routes.
 - A new own check, `make corridor-coupling`, extracts each level with the other level's wiring in the partitions' corridor and times both.
 
-Run R19's partition is `SIGNOFF PASS ttd_channel: 30 passed` with revision 0.1.4 (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns), and its release run `SIGNOFF PASS ttd_channel: 31 passed`. The top of run R19 meets sign-off's timing and electrical groups with revision 0.1.4 (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. The top's whole sign-off run of run R19 had not ended when these figures were committed, so the top has no R19 verdict yet.
+Run R19's partition is `SIGNOFF PASS ttd_channel: 30 passed` with revision 0.1.4 (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns), and its release run `SIGNOFF PASS ttd_channel: 31 passed`. The top of run R19 is `SIGNOFF PASS iguazu_ttd: 31 passed` with revision 0.1.4 (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken, IR VDD 0.263% and VSS 0.320%, die 6.538 mm2, drc with 590 rules, lvs and antenna pass); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. The own checks ran on the same layouts from a second working tree and pass, each twin failing.
 
 Release 1.1 is commit 1639acb (tag `release-1.1`, run R16): `ttd_channel` SIGNOFF PASS, `iguazu_ttd` SIGNOFF OPEN on the die-area goal alone (6.765 mm2 against at most 6.6 mm2). Release 1.0 is commit 0456ef6 (run R15).
 
@@ -59,7 +59,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- Release 1.3 is not made: run R19's top sign-off verdict, the release runs of the top and the hand-off views of one build on revision 0.1.4 are still to come (`runs/r19_liberty_0_1_4.rst`).
+- Release 1.3 is not made: the top's release run and the hand-off views of one build on revision 0.1.4 are still to come (`runs/r19_liberty_0_1_4.rst`). The change after run R19 (commit 9e42727: the last repair at global routing asks for footprint matching itself) has been run through the top's global routing on run R19's clock-tree database, with the same repair as run R19's, but not built further.
 - The top's flow result before its ECO round still breaks the electrical limits (run R19: 24 pins over the slew limit, 11 over the capacitance limit). A second repair on the final global routes fixed the nets of run R18 (`u_queue/write_slot[3]`), but the worst now are three ring outputs whose long-net diode stays on the driver's side of the repair's long-wire buffer; placing those diodes after the repair left other nets over the limit in a trial, and joining them back to their gates' nets made the flow's next repair stop on an inconsistent parasitics state, so the ECO round still meets the limits.
 - Nine nets failed the antenna ratio after the top's detailed routing in run R19 (run R18: 8); the ECO round's repair cleared them.
 - The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in run R19 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns), and the partition's port-register skew rose to 0.464 ns of the 0.5 ns limit; why the tree reaches bank 3's registers that early is not traced.
