@@ -279,7 +279,7 @@ What did not run, and what is open
 ----------------------------------
 
 - The top has no release run in run R19, and no hand-off views were written from its build.
-- ``make signoff`` ran its own checks after the top's sign-off: flat timing and its twin passed there as well; the later ones had not ended when this record was committed.
-- Before the top's whole run ended, the own checks were run separately on the same layouts: flat timing and its twin, the clock reports, the corridor check and its twin, scan shift and four-state at both levels with their twins, and the partition's target check with its twin (all as listed above). The top's target check needs the top's sign-off reports and ran only in ``make signoff``.
+- ``make signoff`` ran its own checks after the top's sign-off and ended at 21:05 UTC with every step passing (``build/signoff_logs/summary.txt``: the two sign-off runs, flat timing, the corridor check, the clock reports, scan shift, four-state and the target checks of both levels, each twin failing as it must).
+- Before the top's whole run ended, the own checks were run separately on the same layouts: flat timing and its twin, the clock reports, the corridor check and its twin, scan shift and four-state at both levels with their twins, and the partition's target check with its twin (all as listed above). The top's target check needs the top's sign-off reports and ran only in ``make signoff``, where it passed.
 - Release 1.3 is not made: it needs the top's release run and the hand-off views of one build. Commit 9e42727 changes the last repair at global routing after run R19 (footprint matching), so the release is built again.
 - The flow's result before the top's ECO round still breaks the slew and capacitance limits (24 and 11 pins).

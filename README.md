@@ -27,7 +27,7 @@ Release 1.2 was built and judged with the flow platform's copy of the standard-c
 - Both levels repeat the flow's slew and capacitance repair on the final global routes.
 - A new own check, `make corridor-coupling`, extracts each level with the other level's wiring in the partitions' corridor and times both.
 
-Run R19's partition is `SIGNOFF PASS ttd_channel: 30 passed` with revision 0.1.4 (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns), and its release run `SIGNOFF PASS ttd_channel: 31 passed`. The top of run R19 is `SIGNOFF PASS iguazu_ttd: 31 passed` with revision 0.1.4 (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken, IR VDD 0.263% and VSS 0.320%, die 6.538 mm2, drc with 590 rules, lvs and antenna pass); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. The own checks ran on the same layouts from a second working tree and pass, each twin failing.
+Run R19's partition is `SIGNOFF PASS ttd_channel: 30 passed` with revision 0.1.4 (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns), and its release run `SIGNOFF PASS ttd_channel: 31 passed`. The top of run R19 is `SIGNOFF PASS iguazu_ttd: 31 passed` with revision 0.1.4 (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken, IR VDD 0.263% and VSS 0.320%, die 6.538 mm2, drc with 590 rules, lvs and antenna pass); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. Every own check of the same `make signoff` passes, each twin failing, and the run ended with every step passing.
 
 Release 1.1 is commit 1639acb (tag `release-1.1`, run R16): `ttd_channel` SIGNOFF PASS, `iguazu_ttd` SIGNOFF OPEN on the die-area goal alone (6.765 mm2 against at most 6.6 mm2). Release 1.0 is commit 0456ef6 (run R15).
 
