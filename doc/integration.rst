@@ -3,7 +3,7 @@ Chip integration
 
 The chip places ``iguazu_ttd`` as one hard block.
 It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
-The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R18, the build of release 1.2 from an empty build folder.
+The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R20, the build of release 1.3 from an empty build folder.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 211.68 um.
 Four partitions and five gaps of 10.08 um (between them and at the west and east edges) give a width of 5 x 10.08 + 4 x 806.4 = 3,276.0 um.
 The south strip, a partition, the routing strip, the band and the north strip give a height of 22.68 + 1,712.34 + 30.24 + 211.68 + 18.9 = 1,995.84 um.
-The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of runs R17 and R18 (release 1.2).
+The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of runs R17 to R20 (releases 1.2 and 1.3).
 Partitions 0 to 3 have their lower left corners at x = 10.08, 826.56, 1,643.04 and 2,459.52 um and y = 22.68 um, the routing strip (no rows) runs from y = 1,735.02 to 1,765.26 um and the band from 1,765.26 to 1,976.94 um.
 Each partition leaves its top 117.6 um (y = 1,617.42 to 1,735.02 um on the die) free of Metal5, and the top routes east-west nets there over the partitions; the partition's abstract leaves that strip open on Metal5.
 The top's wires there run over the partition's own Metal3 and Metal4 wiring, and neither level's extraction sees the coupling between them (Open items).
@@ -97,11 +97,11 @@ Only ``func`` and ``shift`` are timed.
 chains                 ports                                   clock     edge            length
 =====================  ======================================  ========  ==============  ============================================
 partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
-top, 4 core chains     bits 16 to 19                           clk       west            565, 565, 565 and 564 flops (run R18)       
+top, 4 core chains     bits 16 to 19                           clk       west            567, 567, 567 and 565 flops (run R20)       
 top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
 =====================  ======================================  ========  ==============  ============================================
 
-A shift through every chain of both final netlists passed in simulation (runs R11, R15, R16, R17 and R18).
+A shift through every chain of both final netlists passed in simulation (runs R11, R15 to R20).
 
 Supply
 ------
@@ -131,45 +131,44 @@ Estimates
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
 - The top's tree is balanced to the insertion delay of the partition's slow view less a 0.25 ns margin, measured on run R18's layout (0.40 ns from run R15's, 0.65 ns from run R08's), and the top repairs hold to 0.12 ns, since the partition's fast view reads hold into its input registers 0.066 ns better than flat timing.
 - The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge; the partition sizes its own fan-out from ``rst_n`` the same way (run R17).
-- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on run R19's layouts the coupling moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition (``runs/r19_liberty_0_1_4.rst``).
+- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on the layouts of runs R19 and R20 the coupling moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition (``runs/r20_release_1_3.rst``).
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 
 Layout figures
 --------------
 
-Slow corner and ``func`` unless noted, from the run records (``runs/r18_release_1_2.rst``), for release 1.2 as judged with revision 0.1.3 of the standard-cell Liberty; run R19's figures with revision 0.1.4 are in its record.
+Slow corner and ``func`` unless noted, from the run record (``runs/r20_release_1_3.rst``), for release 1.3 as judged with revision 0.1.4 of the standard-cell Liberty; release 1.2's figures (run R18, revision 0.1.3) are in its record.
 
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.143 / 2.309 / 2.474 ns, skew 0.331 ns                      R18
-``clk`` pin to the queue SRAM clock pins                            1.260 ns, 1.050 ns ahead of the top's registers              R18
-``clk`` pin to the partitions' ``clk`` pins                         0.825 to 0.881 ns (mean of each partition's entry)           R18
-partition ``clk`` pin to its registers (min / mean / max)           1.541 / 1.870 / 2.082 ns, skew 0.541 ns                      R18
-partition ``clk`` pin to the ring SRAM clock pins                   1.158 ns, 0.712 ns ahead of the partition's registers        R18
-partition boundary registers against the top's at their ports       +0.209 to +0.323 ns                                          R18
-``ring_clk`` pin to its registers (min / mean / max)                1.163 / 1.236 / 1.589 ns                                     R18
-port-register skew, partition (at most 0.5 ns)                      0.314 ns                                                     R18
-clock-pin slew at typical (at most 150 ps)                          partition 130.3 ps, top 87.5 ps                              R18
-setup WNS, partition                                                +0.065 ns                                                    R18
-setup WNS, top on the partition's views                             +0.105 ns                                                    R18
-setup WNS, flat                                                     +0.078 ns; +0.537 ns across the boundary                     R18
-hold WNS, partition                                                 +0.042 ns fast                                               R18
-hold WNS, top on the partition's views                              +0.078 ns fast, +0.305 ns slow                               R18
-hold WNS, flat                                                      +0.189 ns slow, +0.014 ns fast; +0.014 ns across             R18
-setup WNS in ``shift``, flat                                        +15.952 ns slow, +21.441 ns fast                             R18
-static IR drop, partition (at most 1.5%)                            VDD 0.140%, VSS 0.150%                                       R18
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.226%, VSS 0.288%                                       R18
+``clk`` pin to the top's registers (min / mean / max)               2.444 / 2.623 / 2.745 ns, skew 0.301 ns                      R20
+``clk`` pin to the queue SRAM clock pins                            1.712 ns, 0.911 ns ahead of the top's registers              R20
+``clk`` pin to the partitions' ``clk`` pins                         0.808 to 0.884 ns (mean of each partition's entry)           R20
+partition ``clk`` pin to its registers (min / mean / max)           1.406 / 1.898 / 2.249 ns, skew 0.844 ns                      R20
+partition ``clk`` pin to the ring SRAM clock pins                   1.132 ns, 0.766 ns ahead of the partition's registers        R20
+partition boundary registers against the top's at their ports       -0.087 to +0.055 ns                                          R20
+``ring_clk`` pin to its registers (min / mean / max)                1.272 / 1.351 / 1.750 ns                                     R20
+port-register skew, partition (at most 0.5 ns)                      0.464 ns                                                     R20
+clock-pin slew at typical (at most 150 ps)                          partition 71.0 ps, top 79.3 ps                               R20
+setup WNS, partition                                                +0.240 ns                                                    R20
+setup WNS, top on the partition's views                             +0.143 ns                                                    R20
+setup WNS, flat                                                     +0.143 ns; +0.731 ns across the boundary                     R20
+hold WNS, partition                                                 +0.033 ns fast                                               R20
+hold WNS, top on the partition's views                              +0.107 ns fast, +0.253 ns slow                               R20
+hold WNS, flat                                                      +0.238 ns slow, +0.027 ns fast; +0.075 ns across             R20
+setup WNS in ``shift``, flat                                        +14.463 ns slow, +20.845 ns fast                             R20
+static IR drop, partition (at most 1.5%)                            VDD 0.150%, VSS 0.145%                                       R20
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.263%, VSS 0.320%                                       R20
 ==================================================================  ===========================================================  =====
 
 Open items
 ----------
 
-Release 1.2 is signed off in run R18 with revision 0.1.3 of the standard-cell Liberty (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build.
-A chip STA with the kit's revision 0.1.4 sees release 1.2's layouts miss setup by 0.181 ns at slow (the top's queue occupancy count and the partitions' Farrow coefficients) and hold by 0.027 ns at fast (``u_channel2``'s input registers).
-Run R19 builds the block for revision 0.1.4: both levels are ``SIGNOFF PASS`` in its whole runs and the partition's release run passes; release 1.3 will carry both levels' sign-off, release runs and hand-off views of one build.
+Release 1.3 is signed off in run R20 with revision 0.1.4 of the standard-cell Liberty, the kit's own copy (whole runs and release runs ``SIGNOFF PASS``), built from an empty build folder. The hand-off views (``make handoff-views``) were written from that build, the partition's Liberty and the top's characterized on revision 0.1.4.
+Release 1.2 (run R18) was signed off with the flow platform's copy, revision 0.1.3; a chip STA with revision 0.1.4 sees its layouts miss setup by 0.181 ns at slow and hold by 0.027 ns at fast, so a chip that times with revision 0.1.4 takes release 1.3.
 These items stand open, as the README lists them:
 
 - The top's sign-off reads the partition's views, whose recovery and hold budgets at the partition's inputs are single numbers taken at the partition's own input edges; a chip STA that reads the views sees the top's figures, one that reads both netlists flat sees the flat ones.
-- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow (run R19), against the plan's 0.8 ns; sign-off's setup and hold at the queue pass.
+- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow (runs R19 and R20), against the plan's 0.8 ns; sign-off's setup and hold at the queue pass.
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on.

@@ -52,9 +52,9 @@ read, slow (typical)        7.41 ns (4.42 ns)        6.56 ns (3.90 ns)
   In the outline of run R12 (806.4 x 1,712.34 um) they fill 43.6% of a partition.
 - Read path: the 512x32 macro reads 0.85 ns sooner than the withdrawn shape at the slow corner.
   With 5% derate and 0.26 ns of uncertainty, about 1.3 ns of the 8.695 ns period is left after the read, so only a wire follows DOUT to the window's flops.
-  Each SRAM is clocked about 0.8 ns ahead of the registers by an early branch of the tree, which measured 0.737 ns ahead in the partition and 0.915 ns at the queue macros in run R11 (slow corner); run R18's figures (release 1.2: 0.712 ns ahead in the partition, 1.050 ns at the queue macros) are in ``doc/integration.rst``.
-  The partition met setup by +0.267 ns at the slow corner, the read included, and its whole sign-off run passed (run R15); with the corridor of runs R17 and R18 it meets it by +0.065 ns and its whole run and release run pass (run R18, release 1.2).
-  The banks' inputs, which run R11 left over their slew limit (6 pins, worst 0.626 ns against 0.595 ns), are within it after the ECO rounds (worst ``u_bank3/u_macro/A_DIN[15]``, 0.592 ns, run R15; ``u_bank2/u_macro/A_DIN[20]``, 0.590 ns, runs R17 and R18), and no read-data net breaks the antenna ratio.
+  Each SRAM is clocked about 0.8 ns ahead of the registers by an early branch of the tree, which measured 0.737 ns ahead in the partition and 0.915 ns at the queue macros in run R11 (slow corner); run R20's figures (release 1.3: 0.766 ns ahead in the partition, 0.911 ns at the queue macros) are in ``doc/integration.rst``.
+  The partition met setup by +0.267 ns at the slow corner, the read included, and its whole sign-off run passed (run R15); with the corridor of runs R17 and R18 it met it by +0.065 ns with revision 0.1.3 of the standard-cell Liberty (run R18, release 1.2), and with revision 0.1.4 by +0.240 ns, its whole run and release run passing (run R20, release 1.3).
+  The banks' inputs, which run R11 left over their slew limit (6 pins, worst 0.626 ns against 0.595 ns), are within it after the ECO rounds (worst ``u_bank3/u_macro/A_DIN[15]``, 0.592 ns, run R15; ``u_bank2/u_macro/A_DIN[20]``, 0.590 ns, runs R17 and R18; ``u_bank3/u_macro/A_ADDR[3]``, 0.592 ns, run R20), and no read-data net breaks the antenna ratio.
 - Floorplan: the banks stand in one column, banks 0 and 2 in R0 with pins down and banks 1 and 3 in MX with pins up, so each pair sits back to back.
   The column splits the partition into a south band (41.58 um, input register and bank 0's access), a middle band (63.2 um, banks 1 and 2) and a north band that holds the rest (747.4 um in run R11, 728.48 um in run R12).
   About 250 bus wires run between the bands in the strips beside the column, which are placement blockages (about 63 um wide in run R11, 60 um in run R12).
@@ -85,4 +85,4 @@ resets       the first sample after a core reset              18 (D = 1,640)    
 In ``crossings`` every channel crosses integers with advances of one and three into all four banks, channels 0 and 2 wrap with an advance of one (position 4,095 to 4,096 and 2,047 to 2,048), and channels 1 and 3 with an advance of three (2,047 to 2,050).
 The window case's ramp checks are timed at the model's 18 cycles and pass, but it prints no latency figure.
 The other six cases hold no latency probe.
-The sign-off runs of release 1.0 (run R15) and release 1.1 (run R16) ran the same bench on the released RTL at both levels and read ``bench_latency_cycles`` = 18 and ``bench_beam_samples_per_clock`` = 2, which the specification's goals judge (at most 20, at least 2); run R17's runs and the sign-off and release runs of release 1.2 (run R18), on the RTL with the register file's decode at capture, read the same.
+The sign-off runs of release 1.0 (run R15) and release 1.1 (run R16) ran the same bench on the released RTL at both levels and read ``bench_latency_cycles`` = 18 and ``bench_beam_samples_per_clock`` = 2, which the specification's goals judge (at most 20, at least 2); run R17's runs and the sign-off and release runs of release 1.2 (run R18), on the RTL with the register file's decode at capture, and those of release 1.3 (run R20), with its STOP and ARM registers, read the same.

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4, are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -533,9 +533,10 @@ Power and layers
 - The 3% static drop is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
 - Antennas at the top: the partition's abstract carries no antenna values, so a diode goes beside each partition input and beside each gate that a partition output drives, before global routing (``flow/iguazu_ttd/partition_antennas.tcl``).
   Global routing judges a long net as one wire on its layer, which its driver's diffusion protects, and its antenna repair then finds nothing to do; detailed routing hops such a wire over a blocked track, and the gate's side of the hop is joined to the driver only when the upper layer is etched.
-  So a diode also goes beside each gate more than 150 um (``ANTENNA_REACH``) from its net's driver: 2,391 diodes in run R18, where 37 nets had failed the ratio after detailed routing in run R17 and 8 did in run R18, which the ECO round's repair cleared.
+  So a diode also goes beside each gate more than 150 um (``ANTENNA_REACH``) from its net's driver: 2,391 diodes in run R18 and 2,428 in runs R19 and R20, where 37 nets had failed the ratio after detailed routing in run R17 and 8 and 9 did in runs R18 to R20, which the ECO round's repair cleared.
+  Placed at their gates where the band is full, the diodes are legalized up to 208 um away (110,545 um for the 3,588 diodes in run R19), and a branch out to such a diode can detour: a ring output drove 0.88 pF so at global routing in runs R19 and R20 (run R20's record, with five trials that did not cure it).
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
-- The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in run R19 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
+- The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in runs R19 and R20 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
 
 Delay range and rate limits
 ---------------------------

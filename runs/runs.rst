@@ -85,4 +85,7 @@ R19    ttd_channel  8, 806.4 x 1,712.34       global route    -0.15     -0.70   
 R19    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.033     --        0      empty build, 0308c5c, revision 0.1.4; SIGNOFF PASS, release PASS
 R19    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         0         --     clock margin 0.25, hold margin 0.12 (697 hold buffers); 2,428 diodes
 R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        0      empty build, 0308c5c, revision 0.1.4; SIGNOFF PASS; flat: +0.14 / +0.03
+R20    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.033     --        0      empty build, bc2622b, release 1.3; SIGNOFF PASS, release PASS; R19's figures
+R20    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         --        --     diode trials on R19's clock tree: 18 to 31 pins over slew, none kept
+R20    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        0      empty build, bc2622b, release 1.3; SIGNOFF PASS, release PASS; layout = R19
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
