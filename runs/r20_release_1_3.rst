@@ -162,7 +162,7 @@ Trials:
    j  h, and one diode for gates within 20 um of each other       2,205 diodes (223 gates share one), 851
                                                                   removed; 26 pins left, worst 4.31 ns
 
-In a further trial that deleted the diodes lying more than 20 um from their gates after the last repair (956), the timer's report in the same session still listed a diode that the database had deleted: the edits bypass the timer's netlist, which is what ``EST-0104`` reports at the next estimate, so no repair may follow them in the same session.
+In a further trial that deleted the diodes lying more than 20 um from their gates after the last repair (956), the timer's report in the same session still listed a diode that the database had deleted: the edits had bypassed the timer's netlist, which would explain ``EST-0104`` at the next estimate (the tool's source is not on this machine, so the message's cause was not read); no repair should follow such edits in the same session.
 None of the trials brings the flow's result within the limits, and none was kept; the ECO round, which upsizes the drivers on sign-off's extraction, remains the step that meets them.
 Fewer, closer diodes (trials h and j) take out the long branches that the legalizer made, but the last repair then builds one-drive fan-out buffers on nets whose global routes detour, and leaves them over the limit.
 
