@@ -115,6 +115,7 @@ module ttd_channel
   ttd_trajectory u_trajectory (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .seg_data        (seg_data),
     .seg_valid       (seg_valid),
     .tbase_start     (tbase_start),
@@ -131,6 +132,7 @@ module ttd_channel
   // READ ADDRESSES
 
   logic [3:0][8:0]      read_address;
+  logic [3:0]           read_enable;
   logic [1:0]           read_phase;
   logic [4:0]           tap_valid;
   logic [FRAC_BITS-1:0] read_fraction;
@@ -141,7 +143,10 @@ module ttd_channel
     .write_word   (write_word),
     .ring_wrapped (ring_wrapped),
     .delay        (delay),
+    .enable_next  (cfg_enable),
+    .enable       (enable),
     .read_address (read_address),
+    .read_enable  (read_enable),
     .read_phase   (read_phase),
     .tap_valid    (tap_valid),
     .jump         (sts_jump),
@@ -157,7 +162,7 @@ module ttd_channel
     .write_enable  (write_even),
     .write_address (write_word[9:1]),
     .write_data    (input_word[31:0]),
-    .read_enable   (enable),
+    .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_data     (read_data[0])
   );
@@ -167,7 +172,7 @@ module ttd_channel
     .write_enable  (write_even),
     .write_address (write_word[9:1]),
     .write_data    (input_word[63:32]),
-    .read_enable   (enable),
+    .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
     .read_data     (read_data[1])
   );
@@ -177,7 +182,7 @@ module ttd_channel
     .write_enable  (write_odd),
     .write_address (write_word[9:1]),
     .write_data    (input_word[31:0]),
-    .read_enable   (enable),
+    .read_enable   (read_enable[2]),
     .read_address  (read_address[2]),
     .read_data     (read_data[2])
   );
@@ -187,10 +192,31 @@ module ttd_channel
     .write_enable  (write_odd),
     .write_address (write_word[9:1]),
     .write_data    (input_word[63:32]),
-    .read_enable   (enable),
+    .read_enable   (read_enable[3]),
     .read_address  (read_address[3]),
     .read_data     (read_data[3])
   );
+
+  // HELD WORDS
+
+  // Each bank's DOUT pins keep the word of its last read. Where a bank is not read, the tap that it
+  // gives must be that word, at the bank's current address and not written since the read.
+  logic [3:0][8:0] dout_address;  // address of the last read of each bank
+  logic [3:0]      dout_written;  // that address written since
+  logic [3:0]      bank_written;
+
+  assign bank_written = {{2{write_odd}}, {2{write_even}}};
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (enable && !read_enable[bank] && tap_valid[2'(bank - read_phase) + 1]) begin
+        assert (dout_address[bank] == read_address[bank] && !dout_written[bank]
+                && !(bank_written[bank] && write_word[9:1] == dout_address[bank]));
+      end
+      dout_address[bank] <= read_enable[bank] ? read_address[bank] : dout_address[bank];
+      dout_written[bank] <= !read_enable[bank] && (dout_written[bank] || (bank_written[bank] && write_word[9:1] == dout_address[bank]));
+    end
+  end
 
   // WINDOW
 

@@ -16,7 +16,9 @@ module ttd_sram_512x32 (
     end
   end
 
-  // A_DLY and B_DLY must be tied high for the macro's internal timing
+  // A_DLY and B_DLY must be tied high for the macro's internal timing. B_REN is tied high and the
+  // read is enabled by B_MEN alone: a power tool that takes the two pins as independent would
+  // otherwise count a read at half its rate.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_enable),
@@ -38,7 +40,7 @@ module ttd_sram_512x32 (
     .B_CLK       (clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable),
+    .B_REN       (1'b1),
     .B_ADDR      (read_address),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),

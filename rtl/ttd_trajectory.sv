@@ -2,6 +2,7 @@
 module ttd_trajectory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [127:0] seg_data,
   input  logic         seg_valid,
   input  logic         tbase_start,
@@ -117,16 +118,30 @@ module ttd_trajectory (
     end
   end
 
+  // The segment register loads once a segment, so it stands behind a clock gate of its own
+  logic segment_clk;
+
+  ttd_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment <= '0;
+    end else begin
+      segment <= seg_data;
+    end
+  end
+
   // Pushes in UNDERRUN are taken and dropped one clock later, each with its seg_ready pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment      <= '0;
       segment_full <= 1'b0;
       seg_ready    <= 1'b0;
     end else begin
-      if (seg_valid) begin
-        segment <= seg_data;
-      end
       if (stop_request) begin
         segment_full <= 1'b0;
       end else if (seg_valid) begin
