@@ -277,7 +277,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := flat-timing flat-timing-broken corridor-coupling corridor-coupling-broken \
   $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
   $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
-  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level))
+  $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level)) \
+  partition-compare partition-compare-broken
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff-ttd_channel: finish-ttd_channel

@@ -71,7 +71,8 @@
       "+test=resets +seed=8",
       "+test=sweep_core +seed=9",
       "+test=sweep_ring +seed=10",
-      "+test=reloads +seed=11"
+      "+test=reloads +seed=11",
+      "+test=holds +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,6 +7,7 @@ A later review of the plan added rows P1 to P4, and a review of the changed floo
 That review read a plan with 787.2 um partitions and a 200.34 um band; the outline built in runs R12 to R16 (806.4 um partitions, a 264.6 um band) followed from its findings F1 and F4 and from run R12's routes.
 The outline of run R17 (the partitions' corridor, 10.08 um gaps, a routing strip and a 54-row band) was reviewed again by a reviewer who had no part in it and was given the requirements and the changed plan, which added rows G1 to G8; the built outline has a 56-row band over a 30.24 um strip and no rows north of the queue macros, after findings G1 and G3.
 The changes for the kit's standard-cell Liberty revision 0.1.4 (its section of the plan, the register file's STOP and ARM registers, the partition clock margin, the top's hold margin and SRAM branch, the partition's north band and the last electrical repair) were reviewed by a reviewer who had no part in them and was given the requirements and the changed plan, which added rows H1 to H9.
+The power changes (plan, Ring read and Clock gating) were reviewed the same way, which added rows J1 to J4; the reviewer worked steady streaming, advances of one to four and zero, bank boundaries, the ring wrap, jumps, disables, resets, scan shift, DMAX and the gated registers through the plan and found the rest to hold.
 "Covered by" names the check as it stands in the repository; a row whose check has not run yet says so.
 
 .. list-table::
@@ -198,3 +199,23 @@ The changes for the kit's standard-cell Liberty revision 0.1.4 (its section of t
      - minor
      - The plan now gives the branch's history; the coefficient sums are reverted and recorded as a trial.
      - Read against ``flow/ttd_channel/config.mk`` and ``rtl/ttd_interpolator.sv``.
+   * - J1
+     - Read from the plan, which did not say which registers of the read stage are gated or how the gate aligns with the enable, a one-clock disable at an advance of three left a word with a p − 1 tap from before the disable inside the beam's nine-cycle mask (the reviewer counted ten gated loads a word).
+     - serious as reported; no fault in the design
+     - The read addresses and read enables are on the free clock and load with the enable register from ``cfg_enable``, so a word depends on the enable register in nine cycles (m+2 to m+10), and ``smp_out_valid`` rises one clock after the last word that used a read from before the disable. The plan now states the alignment (Clock gating). At the top a disable lasts far longer than one clock, since an enable change applies only at an epoch after a register write over the ring.
+     - Traced through the RTL's registers for a disable of k clocks (the stale tap reaches the output register at E(t0+k+8), ``smp_out_valid`` rises at E(t0+k+9)); testbench runs ``gating`` (80-clock disables) and ``holds`` (an enable at advances of three, every beam cycle against the model); ``make partition-compare``: every partition output equals release 1.3's in every cycle.
+   * - J2
+     - The plan put the read stage behind the gate and had the read enables fall at a disable; a gated read-enable flop keeps its value, so banks would be read at a frozen address through a long disable until a write met it (a collision at E(1319) in the reviewer's case). The rule for a standing write position can never fire at the top.
+     - moderate
+     - The read enables are registered on the free clock (``ttd_read_address``) and fall with ``cfg_enable``; the plan says so. The standing-write rule stays for the partition's own interface, where ``cfg_enable`` may be high in the first clock after a reset, and the plan says that the top never needs it.
+     - The bank wrapper's assertion (no read and write of one address at one edge) in every testbench run, among them ``gating`` and ``holds``; ``make partition-compare``.
+   * - J3
+     - The plan gave Dint 2,041 as the bound for a fresh read, but at Dint 2,040 and m = 1,100 the read of position 159 (bank 3, address 39) meets the write of position 2,207 at the same address at E(1,104).
+     - minor
+     - The bound is 2,039 for a fresh read and a held word alike, 84 samples above DMAX; the plan says so.
+     - Worked through the plan; the bank wrapper's assertion fired at Dint 2,040 in a scratch copy with the delay clamp lifted (``doc/verification.rst``).
+   * - J4
+     - At the negative rate bound d1 = −(2^45 − 1) the step d1 >>> 16 is exactly −2^29, one sample a clock, against the plan's "below one sample a clock".
+     - minor
+     - The plan states the bound as it is: steps from −1 to 1 − 2^-29 samples, advances within one to three, so no jump and no stall. The RTL keeps R, since the partition must stay cycle for cycle equal to release 1.3.
+     - Testbench run ``reloads`` (clamped loads, every beam cycle against the model) and ``holds``.

@@ -102,6 +102,7 @@ top, ring chain        bit 20                                  ring_clk  west   
 =====================  ======================================  ========  ==============  ============================================
 
 A shift through every chain of both final netlists passed in simulation (runs R11, R15 to R20).
+Scan leaves every register in a state of the test, so functional operation after a scan test starts with a core reset, which also makes every ring bank read again before a held word is used.
 
 Supply
 ------
@@ -114,6 +115,25 @@ The TopMetal1 straps join each partition from above at its Metal5 straps, which 
 
 The 3% static drop per rail is split into 1.5% inside a partition and 1.5% from the top's TopMetal1 to the partition pins, since the drops of the two levels add.
 Both are measured with ideal supplies at the TopMetal1 straps, so the drop in the chip's grid down to them is not part of these figures.
+
+Power
+-----
+
+The block's power for chip integration is sign-off's power check at typical (1.2 V, 25 C), with extracted parasitics, 115 MHz and all four channels streaming (plan, Power).
+It is the sum of four partitions, each counted with its own sign-off run on the same workload, and the top's own cells.
+The partitions' abstract Liberty views carry no power (the flow's timing models are written without it), so a power tool that reads the top with them gives the partitions nothing, and their figure must be taken from this note.
+
+=============================================  =========  =========  =====
+figure                                         partition  block      run
+=============================================  =========  =========  =====
+sign-off's workload (release 1.3)              63.3 mW    297.3 mW   R20
+steady streaming (release 1.3)                 63.4 mW    297.6 mW   R21
+ring writes counted by state, added            4.9 mW     19.5 mW    R21
+=============================================  =========  =========  =====
+
+The power tool counts the ring writes at half their rate (plan, Power), so a supply plan should add the last row.
+Not included: glitch power (the activity comes from a simulation without cell delays), the slow and fast corners, leakage at 125 C, the split between ``VDD`` and ``VDDARRAY``, and the saving while a channel is disabled.
+The through bus's share (8.1 mW in run R21) follows the traffic on ``thru_in``, which the testbench fills with a random word every clock.
 
 Through bus
 -----------

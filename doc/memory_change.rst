@@ -15,16 +15,29 @@ Word m (positions 2m and 2m+1) is written into banks 0 and 1 when m is even and 
 Word m needs the five positions p − 1 to p + 3, with p = 2m − 1 − Dint(m) (``doc/plan.rst``, Delay and window).
 We get them from four single-read-port banks every clock, without a stall, as follows.
 
-- Four consecutive positions fall in four different banks whatever p mod 4 is, so each bank is read once for p to p + 3.
-  Banks below p mod 4 read address (p div 4) + 1 and the others p div 4, so a window that straddles a bank boundary costs nothing.
+- Four consecutive positions fall in four different banks whatever p mod 4 is, so each bank holds one of p to p + 3.
+  Banks below p mod 4 hold address (p div 4) + 1 and the others p div 4, so a window that straddles a bank boundary costs nothing.
+- A bank is read only when its position is new; otherwise its DOUT pins still hold the word of its last read (plan, Ring read).
+  In steady streaming the window moves by two samples a clock, so two of the four banks are read each clock, and at an integer crossing one or three.
 - p − 1 is kept from the previous clock's read p' to p' + 3, which holds it when the read advances by one to four samples.
-  Inside a segment the rate stays below one sample a clock, so the advance 2 + Dint(m−1) − Dint(m) is one, two or three.
+  Inside a segment the rate is at most one sample a clock, so the advance 2 + Dint(m−1) − Dint(m) is one, two or three.
   A larger jump (an arm, or a D0 that does not continue the last segment) reads tap y2 of polyphase 0 as zero for that word and raises the jump event.
 - 2,048 is four times 512, so a position and the one 2,048 later share bank and address.
   At the ring wrap the addresses roll over modulo 512 and no bank changes its place in the window.
 - p is computed afresh each clock from registered values, and the four addresses are registered beside the macros one clock before the read.
 - A read and a write of one address at one edge would need Dint of 2,040 to 2,044, beyond DMAX = 1,955.
   An assertion in the bank wrapper checks this in every testbench run.
+
+Accesses per clock in steady streaming, per channel:
+
+==================  ================================  ================================
+                    release 1.3                       since commit d2707b0
+==================  ================================  ================================
+ring writes         2 (one word into two banks)       2
+ring reads          4 (every bank)                    2 on average (one to four)
+==================  ================================  ================================
+
+In the testbench's 12 runs the ring read 2.01 banks a clock on average while a channel was enabled (RTL, counted in a scratch copy); the figures of the power workloads are in the plan's Power section.
 
 Queue
 -----

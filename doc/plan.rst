@@ -69,7 +69,7 @@ At frac = 0 the output is the sample at a exactly, so a delay of D = 0 returns e
 As D rises through an integer the output moves continuously, because the point a − frac does.
 
 Together the two polyphases need the five positions p − 1 to p + 3 with p = 2m − 1 − Dint(m).
-Every clock each bank is read once: the four positions p to p + 3, one per bank, at address ((p div 4) + 1) mod 512 for banks below p mod 4 and (p div 4) mod 512 for the others.
+The four positions p to p + 3 lie one in each bank, at address ((p div 4) + 1) mod 512 for banks below p mod 4 and (p div 4) mod 512 for the others.
 p is computed afresh every clock from registered values (never accumulated), so a jump in D cannot leave it wrong.
 Position p − 1 is taken from the previous clock's read, which holds it whenever Dint(m) − Dint(m−1) lies between −2 and +1.
 Otherwise (a jump in the delay, for example at an arm or at a segment whose D0 does not continue the last) tap y2 of polyphase 0 reads as zero for that word and the channel's jump event is raised.
@@ -81,6 +81,33 @@ A read and a write of the same position at one edge would need Dint between 2,04
 An assertion in the ring bank wrapper fails a simulation in which a bank is read and written at the same address at one edge, and the testbench runs at zero delay and at DMAX.
 
 Read data are captured at E(m+5) by flops beside the DOUT pins, with no logic between.
+
+Ring read
+~~~~~~~~~
+
+A bank is read only when its position is new.
+A clock with ``B_MEN`` low is no operation for the macro and its DOUT pins keep the word of the last read (the macro's datasheet, Operation Tables and Timing Diagrams; the kit's model holds its output register likewise), so a bank whose position has not moved serves its word from the read before.
+In steady streaming p advances by two samples a clock, so two banks are read and two hold; an advance of one or three reads one or three banks, and one of four reads all.
+
+The decision is taken from the change of Dint, not from the addresses, to keep it off the address path.
+With the write position two samples on, p advances by a = 2 − (Dint(m) − Dint(m−1)), and bank b is read for word m when (b − p(m−1)) mod 4 < a.
+Every bank is read where its DOUT pins hold nothing valid:
+
+- in the first clock after the channel's enable rises, which covers the first read after a core reset, an enable and the restart after a disable;
+- at a jump (a outside 1 to 4);
+- in the two clocks after a core reset in which the write position has not yet moved, which matters only to a partition whose ``cfg_enable`` is high in the first clock after the reset (the top's enables are then low).
+
+The read enables are registered beside the macros with the addresses and drive ``B_MEN``; ``B_REN`` is tied high, so that a power tool that takes the two pins as independent counts the reads at their true rate.
+The address recurrence and its timing to the macros' pins are as before.
+A scan test leaves every register in a state of its own, so functional operation after scan shift starts with a core reset, which clears the enable and with it every held word.
+
+A held word is never overwritten before it is used.
+A word held for word m was read for an earlier word at the same position q, with p(m) ≤ q ≤ p(m) + 3, and stands in for a read at E(m+4).
+Position q is next written (as q + 2048) at E(⌊q/2⌋ + 1025), and with q ≥ 2m − 1 − Dint(m) that edge is no earlier than E(m + 1025 − ⌈(Dint(m) + 1)/2⌉).
+It lies after E(m+4) for every Dint up to 2,039, so at DMAX = 1,955 a held word has 84 samples (42 clocks) to spare.
+That is the bound for a fresh read as well, which meets the write of its own address from Dint 2,040 on, so holding costs no delay range.
+Since a is at least one in every clock without a jump (the delay rate is at most one sample a clock), no bank holds for more than three clocks in a row.
+An assertion in the channel checks, in every clock in which an enabled bank is not read and its tap is valid, that the bank's last read was at the address that it now holds and that no write has reached that address since; the held-read run (``holds``) crosses integers with advances of one and three into every bank and at the ring wrap, jumps, disables and enables two channels and resets each domain in mid-stream.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -131,7 +158,7 @@ A segment load sets
    d2 = d2 << 16
    d3 = d3
 
-with DMAX = 1955 << 29 and R = 2^45 − 1 (just under one sample a clock).
+with DMAX = 1955 << 29 and R = 2^45 − 1, so that a step d1 >>> 16 lies between −1 and 1 − 2^-29 samples (the shift rounds down, so −R gives exactly −1).
 Each step then gives the next word's values
 
 .. code-block:: text
@@ -145,7 +172,7 @@ Dint is D bits 39:29 and f is D bits 28:(29 − F).
 Whenever a clamp limits D the clamp-delay event is raised, and whenever it limits d1 the clamp-rate event.
 d2 cannot overflow within a segment of up to 2^20 steps.
 
-Because d1 stays below one sample a clock, Dint changes by at most one from word to word inside a segment, and no read ever stalls.
+Because a step moves D by at most one sample, Dint changes by at most one from word to word inside a segment, and no read ever stalls.
 Rounding error never carries from one segment to the next, because every boundary reloads all four integrators.
 The trajectory is computed ahead of the read, so its own pipeline adds no latency.
 
@@ -318,6 +345,24 @@ A disabled channel's read, window, Farrow and output stages stop: their register
 The write position, the ring writes and the trajectory stay on the free clock, so a channel that is enabled again reads current samples at its current delay.
 ``smp_out_valid`` is computed on the free clock, so it falls at once when the channel is disabled.
 
+The enable register, the read addresses and the read enables are on the free clock and load at the same edge, the first two from ``cfg_enable`` and the read enables from ``cfg_enable`` and the read decision.
+The gate passes E(n) when the enable register held 1 in cycle n−1, and the banks are read at E(n) only then.
+Word m therefore depends on the enable register in the nine cycles m+2 (the read that gives its p − 1) to m+10 (its output register).
+``smp_out_valid`` rises nine clocks after the enable register, one clock after the last word that used a read from before a disable, and the beam unit's mask (Beam unit) covers the same nine cycles.
+
+Registers that load only at events stand behind clock gates of their own, through the same wrapper:
+
+==============================================  ==========================================  =====
+register                                        gate enable                                 flops
+==============================================  ==========================================  =====
+partition next-segment register                 ``seg_valid``                               128
+band segment register (one per channel)         the queue's ``segment_valid``               128
+register file command, address and direction    a request from the ring (synchronized)      135
+beam unit gain copies (one per component)       the time base's start pulse                 16
+==============================================  ==========================================  =====
+
+The band's segment register now keeps the last segment between deliveries, where it followed the queue's read data every clock, since the partition reads ``seg_data`` only with ``seg_valid``.
+
 Scan
 ~~~~
 
@@ -445,6 +490,11 @@ It was proven equal to the RTL before it (``scripts/rtl_equiv.sh 0b7a6d5 ttd_cor
 The partition's Farrow coefficients missed by up to 0.163 ns on run R18's layout with revision 0.1.4.
 Writing each coefficient as one sum of shifted taps (commit fdd4a0a, proven equal with 2,216 equivalences) gained 0.28 ns in a synthesis of the interpolator alone, but on the built partition the routed database read +0.14 ns of setup before the ECO round against +0.19 ns with the previous form, and the logic took 10,757 um2 more, so it was reverted; the previous form closes on the layout (run R19's record).
 
+The block's power was measured on release 1.3 (Power, below), and two changes follow from it (commit d2707b0).
+The ring banks are read only at new positions (Ring read), which halves the reads of a streaming channel, and the registers that load only at events stand behind clock gates of their own (Clock gating).
+Every output of every partition equals release 1.3's in every cycle of every testbench run (``make partition-compare``), the beam output is unchanged cycle for cycle, and the latency stays 18 clocks.
+The band's segment register now holds between deliveries, so the partitions' ``seg_data`` inputs differ from release 1.3's in the cycles in which ``seg_valid`` is low, which the partition does not read.
+
 Floorplan
 ---------
 
@@ -538,10 +588,41 @@ Power and layers
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
 - The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in runs R19 and R20 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
 
+Power
+-----
+
+We state the block's power from sign-off's power check at typical (1.2 V, 25 C) with extracted parasitics, clk at 115 MHz and all four channels streaming, on its workload and on a steady one (``+test=steady``, delays moving at up to 0.4 samples a clock and crossing integers 130 to 180 times in a thousand clocks).
+The two differ by 0.1%.
+Release 1.3's energy per clock (run R21, on run R20's layouts), in pJ:
+
+==============================  =========  ==============================  =========
+partition, by kind              pJ         top's own cells, by unit        pJ
+==============================  =========  ==============================  =========
+ring reads (4 a clock)          144.0      clock tree                      118.2
+ring writes (as counted)        42.3       beam unit                       103.9
+ring SRAMs, other               6.5        through bus                     70.8
+clock tree                      96.4       bands (four)                    56.8
+registers                       114.0      register file, queue, others    21.1
+combinational                   147.4      port, repair and hold buffers   11.5
+total (63.3 mW)                 550.7      total (44.0 mW)                 382.2
+==============================  =========  ==============================  =========
+
+The block takes 297.3 mW on sign-off's workload, four partitions and the top's own cells.
+The power tool counts the ring writes at half their rate, since it takes ``A_MEN`` and ``A_WEN`` as independent where they are one net; counted by state the writes add 4.9 mW a partition (scripts/power_breakdown.py prints both).
+In the partition ``u_interpolator`` takes 196 pJ a clock (its arithmetic 127, its pipeline registers 70), the ring 199 and the clock tree 96.
+
+The changes that follow from it (RTL freeze):
+
+- The ring banks are read only at new positions (Ring read), two reads a clock in steady streaming instead of four.
+- The registers that load only at events stand behind clock gates (Clock gating).
+
+The abstract Liberty of the partition carries no power, so the top's figure counts each partition with the partition's own sign-off run; chip integration takes the block's figure from this section and ``doc/integration.rst``.
+
 Delay range and rate limits
 ---------------------------
 
 - Programmed delay 0 to 1,955 samples (8.5 us at 230 MS/s); D is clamped to that range.
-- Delay rate below one sample a clock in magnitude; d1 is clamped to it.
+- Delay rate at most one sample a clock in magnitude; d1 is clamped to ±(2^45 − 1) in units of 2^-45.
+  The integrator's shift rounds down, so at the positive bound D rises by 1 − 2^-29 a clock and at the negative bound it falls by exactly one sample a clock; both give advances within one to three.
 - Resolution 2^-F of a sample in the interpolator (2^-8 with ``FRAC_BITS`` = 8), 2^-29 in the integrators.
 - Segment length 1 to 2^20 − 1 steps (0 is taken as 1); at least 16 steps for a gap-free hand-over.

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Writes the case file of the held-read run, holds.hex, from the model, with the
+case builder of generate.py."""
+import argparse
+import sys
+from pathlib import Path
+
+CASES = Path(__file__).resolve().parent
+sys.path.insert(0, str(CASES))
+
+from generate import (CMD, CORE, ENABLE, FLAGS, MODE_RANDOM, RESET_MIN_PS, RING, STATE, Case,  # noqa: E402
+                      channel_delays, chain, crossings, model, random_params)
+
+EPOCH_LEAD = 30
+
+
+def trajectories():
+    """Each channel's segments: rates near one sample a clock give runs of advances of 1 or 3,
+    in which a bank holds its word for up to three clocks, and channel 2 jumps."""
+    return [
+        chain(model.segment(60.0, 0.8, length=1100), [(-0.8, 0, 0, 1100), (0.3, 0, 0, 1500)]),
+        chain(model.segment(1900.0, -0.9, length=1000), [(0.9, 0, 0, 1000), (-0.2, 0, 0, 1500)]),
+        [model.segment(300.0, 0.45, length=700), model.segment(1500.0, -0.6, length=1200),
+         model.segment(780.0, 0.6, length=1600)],
+        chain(model.segment(1000.0, 0.0, length=900), [(0.25, 0, 0, 1000), (-0.55, 0, 0, 1600)]),
+    ]
+
+
+def check_coverage(epoch, segments, until):
+    """Fails unless the channels together cross integers with advances 1 and 3 into every bank,
+    and at the ring wrap."""
+    covered = set()
+    wraps = set()
+    for channel_segments in segments:
+        delays = channel_delays(epoch, channel_segments, until)
+        for word, advance, before, after in crossings(delays):
+            if epoch + 20 < word < until - 40 and advance in (1, 3):
+                covered.add((advance, after % 4))
+                if before // 2048 != after // 2048:
+                    wraps.add(advance)
+    for advance in (1, 3):
+        for bank in range(4):
+            if (advance, bank) not in covered:
+                raise ValueError(f"holds: no crossing with advance {advance} into bank {bank}")
+        if advance not in wraps:
+            raise ValueError(f"holds: no crossing with advance {advance} at the ring wrap")
+
+
+def holds_case():
+    case = Case("holds")
+    case.power_up()
+    for channel in range(4):
+        case.source(0, channel, MODE_RANDOM, random_params(131 + channel, 2))
+
+    # PHASE 0: all four channels stream while their delays move at high rates; two are
+    # disabled and enabled again, and the ring alone is reset, in mid-stream
+    segments = trajectories()
+    case.at(40)
+    case.identify()
+    for channel in range(4):
+        for seg in segments[channel][:2]:
+            case.push(channel, seg)
+    case.write(CMD, 0x0F)
+    case.write(ENABLE, 0x0F)
+    epoch = case.after(EPOCH_LEAD)
+    case.epoch(epoch)
+
+    case.at(epoch + 200)
+    for channel in range(4):
+        case.push(channel, segments[channel][2])
+    case.write(ENABLE, 0x05)
+    toggled = case.after(20)
+    case.epoch(toggled)
+    case.at(toggled + 90)
+    case.write(ENABLE, 0x0F)
+    enabled = case.after(10)
+    case.epoch(enabled)
+
+    case.at(enabled + 300)
+    case.wait_ring(3)
+    case.reset(RING)
+    case.wait_ps(RESET_MIN_PS)
+    case.release(RING)
+    case.poll()
+    case.at(enabled + 600)
+    case.read(STATE)
+    case.read(FLAGS)
+
+    reset_at = epoch + 2600
+    finish = reset_at
+    check_coverage(epoch, segments, finish)
+    case.reset(CORE, at=reset_at)
+    case.wait_ps(RESET_MIN_PS)
+    case.release(CORE)
+
+    # PHASE 1: the first reads after the core reset, at a delay that moves from the start
+    for channel in range(4):
+        case.source(0, channel, MODE_RANDOM, random_params(141 + channel, 2))
+    case.poll()
+    case.at(300)
+    restart = [model.segment(20.0 + 400 * channel, 0.7 - 0.45 * channel, length=900) for channel in range(4)]
+    for channel in range(4):
+        case.push(channel, restart[channel])
+    case.write(CMD, 0x0F)
+    case.write(ENABLE, 0x0F)
+    second = case.after(EPOCH_LEAD)
+    case.epoch(second)
+    case.at(second + 100)
+    case.read(STATE)
+    case.end(second + 1000)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing; fail if the case file differs from what the model gives")
+    args = parser.parse_args()
+    case = holds_case()
+    case.build()
+    text = case.text()
+    path = CASES / "holds.hex"
+    print(f"holds: {len(case.phases)} phases, {sum(p.length for p in case.phases)} model cycles")
+    if args.check:
+        if not path.exists() or path.read_text() != text:
+            print("case file out of date: holds; run tests/cases/generate_holds.py")
+            sys.exit(1)
+    else:
+        path.write_text(text)
+
+
+if __name__ == "__main__":
+    main()
