@@ -16,7 +16,7 @@ start() {
 
 # FUNCTION
 start model python3 -m unittest model.test_model
-start cases bash -c "python3 tests/cases/generate.py --check && python3 tests/cases/generate_holds.py --check"
+start cases bash -c "python3 tests/cases/generate.py --check && python3 tests/cases/generate_holds.py --check && python3 tests/cases/generate_steady.py --check"
 start bench_top signoff run signoff/iguazu_ttd.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_iguazu_ttd"
 start compare bash -c "make partition-compare && make partition-compare-broken"
 start bench_channel signoff run signoff/ttd_channel.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_ttd_channel"
