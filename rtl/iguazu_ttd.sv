@@ -130,7 +130,6 @@ module iguazu_ttd (
   ttd_core_regs u_regs (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
     .ring_reset_n    (ring_reset_n),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
@@ -191,7 +190,6 @@ module iguazu_ttd (
   ttd_beam u_beam (
     .clk            (clk),
     .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
     .sample_data    (sample_data),
     .sample_valid   (sample_valid),
     .gain           (gain),
@@ -217,7 +215,6 @@ module iguazu_ttd (
   ttd_band u_band0 (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
     .segment_data    (segment_data),
     .segment_valid   (segment_valid[0]),
     .start           (start),
@@ -249,7 +246,6 @@ module iguazu_ttd (
   ttd_band u_band1 (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
     .segment_data    (segment_data),
     .segment_valid   (segment_valid[1]),
     .start           (start),
@@ -281,7 +277,6 @@ module iguazu_ttd (
   ttd_band u_band2 (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
     .segment_data    (segment_data),
     .segment_valid   (segment_valid[2]),
     .start           (start),
@@ -313,7 +308,6 @@ module iguazu_ttd (
   ttd_band u_band3 (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
     .segment_data    (segment_data),
     .segment_valid   (segment_valid[3]),
     .start           (start),

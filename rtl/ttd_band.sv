@@ -2,7 +2,6 @@
 module ttd_band (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         scan_en,
 
   // toward the partition
   input  logic [127:0] segment_data,
@@ -36,33 +35,16 @@ module ttd_band (
 );
 
   // OUTBOUND
-  // The partition reads seg_data only with seg_valid, so the segment is loaded only then, behind a
-  // clock gate of its own
-  logic segment_clk;
-
-  ttd_clock_gate u_segment_gate (
-    .clk         (clk),
-    .enable      (segment_valid),
-    .test_enable (scan_en),
-    .gated_clk   (segment_clk)
-  );
-
-  always_ff @(posedge segment_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      seg_data <= '0;
-    end else begin
-      seg_data <= segment_data;
-    end
-  end
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      seg_data    <= '0;
       seg_valid   <= 1'b0;
       tbase_start <= 1'b0;
       cfg_enable  <= 1'b0;
       cfg_arm     <= 1'b0;
       cfg_stop    <= 1'b0;
     end else begin
+      seg_data    <= segment_data;
       seg_valid   <= segment_valid;
       tbase_start <= start;
       cfg_enable  <= enable;

@@ -2,7 +2,6 @@
 module ttd_beam (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             scan_en,
   input  logic [3:0][71:0] sample_data,    // band registers, four components of 18 bits each
   input  logic [3:0]       sample_valid,
   input  logic [15:0]      gain,           // buffered GAIN, LSB 2^-14
@@ -55,7 +54,6 @@ module ttd_beam (
     ttd_gain_copy u_gain (
       .clk          (clk),
       .reset_n      (reset_n),
-      .scan_en      (scan_en),
       .gain         (gain),
       .apply        (apply),
       .applied_gain (applied_gain)

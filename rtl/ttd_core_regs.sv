@@ -2,7 +2,6 @@
 module ttd_core_regs (
   input  logic            clk,
   input  logic            reset_n,
-  input  logic            scan_en,
 
   // ring crossing
   input  logic            ring_reset_n,       // reset state of the ring domain
@@ -84,35 +83,21 @@ module ttd_core_regs (
 
   assign request_start = (request_synced ^ request_seen) & ring_running;
 
-  // The command is loaded only on a request, behind a clock gate of its own
-  logic command_clk;
-
-  ttd_clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (request_start),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
-
-  always_ff @(posedge command_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      command_write   <= 1'b0;
-      command_address <= '0;
-      command_data    <= '0;
-    end else begin
-      command_write   <= request_write;
-      command_address <= request_address;
-      command_data    <= request_data;
-    end
-  end
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       command_pending <= 1'b0;
+      command_write   <= 1'b0;
+      command_address <= '0;
+      command_data    <= '0;
       command_stop    <= '0;
       command_arm     <= '0;
     end else begin
       command_pending <= request_start;
+      if (request_start) begin
+        command_write   <= request_write;
+        command_address <= request_address;
+        command_data    <= request_data;
+      end
 
       // STOP wins over ARM of the same channel, as the command word decodes it
       if (request_start && request_write && request_address == ADDRESS_CMD) begin

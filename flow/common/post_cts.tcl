@@ -1,3 +1,6 @@
+# The tree's buffers are first held to the Liberty's fan-out limit
+# (clock_fanout.tcl), so that the steps below time the tree as it stays.
+source $::env(FLOW_COMMON)/clock_fanout.tcl
 # At the top, the register tree's delay chain is first trimmed to the
 # partitions' clock arrival (partition_clock.tcl); the SRAM branch then
 # takes its lead from the trimmed register tree.
