@@ -350,18 +350,13 @@ The gate passes E(n) when the enable register held 1 in cycle n−1, and the ban
 Word m therefore depends on the enable register in the nine cycles m+2 (the read that gives its p − 1) to m+10 (its output register).
 ``smp_out_valid`` rises nine clocks after the enable register, one clock after the last word that used a read from before a disable, and the beam unit's mask (Beam unit) covers the same nine cycles.
 
-Registers that load only at events stand behind clock gates of their own, through the same wrapper:
+The partition's next-segment register (128 flops) loads only with ``seg_valid``, so it stands behind a clock gate of its own through the same wrapper, with ``seg_valid`` as its enable.
+Its registers took 0.59 mW of clock-pin power on the free clock (run R21) and 0.005 mW behind the gate (run R22).
 
-==============================================  ==========================================  =====
-register                                        gate enable                                 flops
-==============================================  ==========================================  =====
-partition next-segment register                 ``seg_valid``                               128
-band segment register (one per channel)         the queue's ``segment_valid``               128
-register file command, address and direction    a request from the ring (synchronized)      135
-beam unit gain copies (one per component)       the time base's start pulse                 16
-==============================================  ==========================================  =====
-
-The band's segment register now keeps the last segment between deliveries, where it followed the queue's read data every clock, since the partition reads ``seg_data`` only with ``seg_valid``.
+The top's registers that load rarely stay on the free clock.
+Run R22 gated the band's segment registers (4 x 128 flops, 2.2 mW of clock-pin power in run R21), the register file's command (135 flops, 0.6 mW) and the beam unit's gain copies (4 x 16 flops, 0.3 mW).
+The tree builder built each gated group as a shallow tree of its own and balanced it against the register tree, 8 to 9 levels deep, with a chain of 10 to 20 delay buffers before the gate (68 delay buffers at the top, against 9 in run R20), and the extra clock wiring overflowed global routing 134 times over the band's west half, and 3 times without the command's gate (``runs/r22_power_build.rst``).
+Driving each gate from a leaf of the register tree would avoid the chains; the flow does not do that, so the gates were taken back.
 
 Scan
 ~~~~
@@ -491,9 +486,8 @@ The partition's Farrow coefficients missed by up to 0.163 ns on run R18's layout
 Writing each coefficient as one sum of shifted taps (commit fdd4a0a, proven equal with 2,216 equivalences) gained 0.28 ns in a synthesis of the interpolator alone, but on the built partition the routed database read +0.14 ns of setup before the ECO round against +0.19 ns with the previous form, and the logic took 10,757 um2 more, so it was reverted; the previous form closes on the layout (run R19's record).
 
 The block's power was measured on release 1.3 (Power, below), and two changes follow from it (commit d2707b0).
-The ring banks are read only at new positions (Ring read), which halves the reads of a streaming channel, and the registers that load only at events stand behind clock gates of their own (Clock gating).
+The ring banks are read only at new positions (Ring read), which halves the reads of a streaming channel, and the partition's next-segment register stands behind a clock gate of its own (Clock gating); the top's RTL is release 1.3's.
 Every output of every partition equals release 1.3's in every cycle of every testbench run (``make partition-compare``), the beam output is unchanged cycle for cycle, and the latency stays 18 clocks.
-The band's segment register now holds between deliveries, so the partitions' ``seg_data`` inputs differ from release 1.3's in the cycles in which ``seg_valid`` is low, which the partition does not read.
 
 Floorplan
 ---------
@@ -614,7 +608,7 @@ In the partition ``u_interpolator`` takes 196 pJ a clock (its arithmetic 127, it
 The changes that follow from it (RTL freeze):
 
 - The ring banks are read only at new positions (Ring read), two reads a clock in steady streaming instead of four.
-- The registers that load only at events stand behind clock gates (Clock gating).
+- The partition's next-segment register stands behind a clock gate (Clock gating).
 
 The abstract Liberty of the partition carries no power, so the top's figure counts each partition with the partition's own sign-off run; chip integration takes the block's figure from this section and ``doc/integration.rst``.
 

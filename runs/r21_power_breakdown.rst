@@ -101,7 +101,7 @@ What follows
 ------------
 
 - The ring's reads are the largest item that the function does not need: in steady streaming the window moves two samples a clock, so two of the four words were read in the clock before. Reading only the banks whose position is new halves the reads, 72 pJ a clock or 8.3 mW a partition (13%), 33 mW for the block (plan, Ring read).
-- Clock gates on the next-segment register, the band segment registers, the register file's command and the gain copies take about 4.6 pJ a partition and 27 pJ at the top by the tool's count, 5.5 mW for the block. The queue's read rows, pointers and slots (0.87 mW) and the small registers are left on the free clock: their enables are spread over the queue's read pipeline, and each of the rest is under 0.5 mW.
+- A clock gate on the partition's next-segment register takes about 4.6 pJ a clock, 0.5 mW a partition. The top's groups (band segment registers, the register file's command, the gain copies, 27 pJ by the tool's count) were gated as well in run R22 and taken back after it (its record). The queue's read rows, pointers and slots (0.87 mW) and the small registers are left on the free clock: their enables are spread over the queue's read pipeline, and each of the rest is under 0.5 mW.
 - The next largest items are the Farrow units' arithmetic (14.6 mW a partition) and pipeline (8.0 mW), which compute on every streamed sample, the clock trees (11.1 mW a partition, 13.6 mW at the top) and the beam unit's multipliers and registers (11.9 mW). None of them holds work that the function does not need, so they are not changed here.
 
 The ring-read change was reviewed by a reviewer who had no part in it (rows J1 to J4 of ``doc/design_review.rst``).

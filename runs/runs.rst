@@ -88,4 +88,8 @@ R19    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00    
 R20    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.033     --        0      empty build, bc2622b, release 1.3; SIGNOFF PASS, release PASS; R19's figures
 R20    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         --        --     diode trials on R19's clock tree: 18 to 31 pins over slew, none kept
 R20    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.107     --        0      empty build, bc2622b, release 1.3; SIGNOFF PASS, release PASS; layout = R19
+R21    both         8, R20's layouts          power           --        --         --         --        --     63.33 / 297.28 mW stock, 63.44 / 297.62 mW steady (typical)
+R22    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.07     0.00       +0.034     --        0      ring reads halved, 54.72 mW; SIGNOFF FAIL: clock fan-out 16
+R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         134       --     top clock gates: 68 delay buffers; stopped
+R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         3         --     trial T1: no command gate, fan-out step; gates taken back
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -305,7 +305,11 @@ def register_of(name):
 
 
 def unit_of(name):
-    return name.split("/", 1)[0] if "/" in name else None
+    """The RTL instance a cell belongs to; none for the flow's own cells, whose names can
+    carry a clock net's hierarchical name (clkbuf_0_u_trajectory/segment_clk)."""
+    if "/" not in name or re.match(r"(clkbuf|clkload|delaybuf|clock_)", name):
+        return None
+    return name.split("/", 1)[0]
 
 
 def main():

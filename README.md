@@ -56,7 +56,7 @@ The table gives release 1.3 as signed off with revision 0.1.4 (run R20).
 | throughput two beam samples per clock | 2.0 | R20 |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells per partition at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 at the top | R01 |
 
-RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the applied gain (commit a28437c, then one copy for each component from commit b48068d), the register file's command decode at capture (commit 7cf068b, cycle for cycle the same, taking the address compare off the top's worst setup path), its STOP and ARM registers (commit b58cb90, cycle for cycle the same, taking the strobe's decode off the top's worst path with revision 0.1.4) and the power changes of commit d2707b0 (ring banks read only at new positions, clock gates on the registers that load only at events; every partition output unchanged cycle for cycle against release 1.3) are the only changes after it (`doc/plan.rst`, RTL freeze).
+RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the applied gain (commit a28437c, then one copy for each component from commit b48068d), the register file's command decode at capture (commit 7cf068b, cycle for cycle the same, taking the address compare off the top's worst setup path), its STOP and ARM registers (commit b58cb90, cycle for cycle the same, taking the strobe's decode off the top's worst path with revision 0.1.4) and the power changes of commits d2707b0 and 3f2d431 (ring banks read only at new positions, a clock gate on the partition's next-segment register; every partition output unchanged cycle for cycle against release 1.3, the top's RTL as released) are the only changes after it (`doc/plan.rst`, RTL freeze).
 
 ## Open
 
