@@ -53,13 +53,18 @@ export WINDOW_OFFSET = 6
 export MACRO_CLOCK_LEAD_MARGIN = 0.1
 # The bands between the bank pairs: clock_reach.tcl repeats the tree's wires
 # that reach registers more than 150 um away and moves up the tree the
-# branches whose registers come on average more than 0.2 ns after the mean at
-# slow. Its placement estimate takes a wire straight over the banks, which
-# the router takes round them: on run R12's tree the estimate read the port
-# registers' largest offset from the mean as 0.41 ns, global routing's as
-# 0.59 ns and sign-off 0.57 ns, so the bound is 0.2 ns below the limit of 0.5.
+# branches with a register more than 0.2 ns after the mean at slow. Its
+# placement estimate takes a wire straight over the banks, which the router
+# takes round them: on run R12's tree the estimate read the port registers'
+# largest offset from the mean as 0.41 ns, global routing's as 0.59 ns and
+# sign-off 0.57 ns, so the bound is 0.2 ns below the limit of 0.5.
 export CLOCK_REACH = 150
 export CLOCK_LATE_NS = 0.2
+# A move must also leave every register of its branch, the direct loads of
+# non-leaf buffers included, no more than 0.3 ns ahead of the mean. Unlike the
+# late side, the early side reads on the estimate much as after routing (run
+# R20's tree: 0.46 ns at the clock tree, 0.464 ns at sign-off).
+export CLOCK_EARLY_NS = 0.3
 
 # SCAN
 export SCAN_PLAN = clk 0 1 2 3
