@@ -129,6 +129,8 @@ figure                                         partition  block      run
 sign-off's workload (release 1.3)              63.3 mW    297.3 mW   R20
 steady streaming (release 1.3)                 63.4 mW    297.6 mW   R21
 ring writes counted by state, added            4.9 mW     19.5 mW    R21
+sign-off's workload (ring reads halved)        54.5 mW    261.5 mW   R23
+steady streaming (ring reads halved)           54.7 mW    262.1 mW   R23
 =============================================  =========  =========  =====
 
 The power tool counts the ring writes at half their rate (plan, Power), so a supply plan should add the last row.

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3 (runs R21 to R23, toward release 1.4) are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -419,7 +419,10 @@ In run R12 they stood after it, and the queue macros, moved to the band's west e
 
 Inside a partition the cells stand only in the three bands, so the tree builder's buffers in one band drive registers and leaf buffers in another across a pair of banks, 440 um away.
 In run R12 that gave 357 ps of clock slew at three middle-band registers, and the south band's port registers came 0.57 ns after the register mean at the slow corner, over the 0.5 ns port-register limit.
-After the tree, the partition puts a ``sg13g2_buf_16`` beside each group of registers that lies more than 150 um above or below its driver, and moves each tree buffer whose registers arrive on average more than 0.2 ns after the mean one level up the tree at a time, where the net that it joins stays within the fanout limit of 8 and its input wire grows by at most 150 um (``flow/common/clock_reach.tcl``).
+After the tree, the partition puts a ``sg13g2_buf_16`` beside each group of registers that lies more than 150 um above or below its driver, and moves tree buffers with a register more than 0.2 ns after the mean one level up the tree at a time (``flow/common/clock_reach.tcl``).
+A move must keep the net that it joins within the fanout limit of 8 and add no bank crossing to the buffer's input wire; it is made and timed, and undone unless the branch's latest register comes in and its earliest, the direct loads of non-leaf buffers and the registers behind clock gates included, stays within 0.3 ns ahead of the mean (``CLOCK_EARLY_NS``).
+Up to release 1.3 the step judged a branch by its registers' mean and allowed 150 um more input wire: run R20 moved a buffer whose one direct register then sat 0.464 ns ahead of the mean, and on run R22's placement the length rule refused by 1 and 2 um the moves that the south band's input registers needed. Run R23's partition read 0.312 ns of port-register skew at sign-off.
+Before these steps every clock net with more than 8 loads gets one buffer of its driver's kind for each group of at most 8 (``flow/common/clock_fanout.tcl``), since the tree builder's H-tree leaves out the buffers of levels whose branches are short and drove 16 leaf buffers from one buffer over the 128 next-segment registers (run R22).
 Run R13 built a first version, which moved only buffers whose registers were all late: it cleared the clock slew (the partition's ``clocks`` slew items passed) but moved the south band's leaf buffers off their repeater in the middle band onto a buffer in the north band, which then drove 1 mm of wire across two bank pairs, and the port registers came 0.65 ns after the mean.
 On run R12's tree the present version takes the port registers' largest offset from the mean, by global routing's estimate, from 0.59 to 0.38 ns (sign-off had read 0.57 ns on that tree), and the largest clock slew at slow from 0.46 to 0.19 ns.
 Built in runs R14 and R15, it passed sign-off's ``clocks`` check: port-register skew 0.392 ns at slow and clock slew 119.8 ps at typical (run R15).
@@ -609,6 +612,25 @@ The changes that follow from it (RTL freeze):
 
 - The ring banks are read only at new positions (Ring read), two reads a clock in steady streaming instead of four.
 - The partition's next-segment register stands behind a clock gate (Clock gating).
+
+After them (run R23, pJ a clock, sign-off's workload):
+
+==============================  =========  =========
+partition, by kind              R20        R23
+==============================  =========  =========
+ring reads                      144.0      71.6
+ring writes (as counted)        42.3       42.3
+ring SRAMs, other               6.5        7.2
+clock tree                      96.4       95.1
+registers                       114.0      109.1
+combinational                   147.4      148.4
+total                           550.7      473.8
+total, mW                       63.3       54.5
+==============================  =========  =========
+
+Each bank is read in 0.497 of the clocks.
+The block takes 261.5 mW on sign-off's workload (run R20: 297.3 mW), 12.0% less, with the top's own cells at 43.5 mW (44.0 mW); on the steady workload the partition takes 54.7 mW (run R21: 63.4 mW) and the block 262.1 mW (297.6 mW).
+The Farrow units' arithmetic and pipeline (196 pJ a clock), the clock tree (95 pJ) and the ring writes (42 pJ as counted, 85 pJ by state) are now the partition's largest items, and each serves every streamed sample.
 
 The abstract Liberty of the partition carries no power, so the top's figure counts each partition with the partition's own sign-off run; chip integration takes the block's figure from this section and ``doc/integration.rst``.
 

@@ -31,9 +31,9 @@ sdc = ["constraints/iguazu_ttd_func.sdc"]
 # A run with --only power lists no GDS among its inputs, so the top cannot take
 # it as the partition's own run, and the partition's abstract Liberty carries no
 # power. Each partition therefore counts with the partition's steady figure,
-# which must follow the partition's layout (run R21, release 1.3's layout).
+# which must follow the partition's layout (run R23).
 [power]
 workload = "+test=steady +seed=12"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-macro_mw = { ttd_channel = 63.444 }
+macro_mw = { ttd_channel = 54.662 }

@@ -4,9 +4,9 @@ Iguazu-TTD is the true-time-delay steering block of a LEO ground-terminal receiv
 It delays four subarray channels by programmed, slowly moving amounts (up to 8.5 us, with a cubic Lagrange interpolator for the fraction) and sums them into one beam, two complex samples per clock.
 Four identical hardened partitions `ttd_channel` (each a 2,048-sample ring in four two-port 512x32 SRAMs, the trajectory integrators and four Farrow units) stand under the top `iguazu_ttd`, which holds the segment queue (two 256x32 SRAMs), the time base, the beam unit, the control-ring slave and the front-end's through bus.
 
-![Floorplan of the top from run R20's final databases (release 1.3, commit bc2622b, revision 0.1.4): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
+![Floorplan of the top from run R23's final databases (commit 04830aa, the power changes on release 1.3's floorplan, revision 0.1.4): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
 
-The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from both levels' final databases of run R20, the build of release 1.3 (the partitions' cells in grey, the top's coloured by unit); run R19's databases give the same picture, byte for byte, and release 1.2's layout (run R18) has the same floorplan.
+The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from both levels' final databases of run R23 (the partitions' cells in grey, the top's coloured by unit); release 1.3 (run R20) has the same floorplan.
 
 ## Releases and what is signed off
 
@@ -27,6 +27,18 @@ Release 1.3 builds the block for revision 0.1.4 with the fixes of run R19 (`runs
 - A new own check, `make corridor-coupling`, extracts each level with the other level's wiring in the partitions' corridor and times both.
 
 Run R20's partition is `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns). Its top is `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken, IR VDD 0.263% and VSS 0.320%, die 6.538 mm2, drc with 590 rules, lvs and antenna pass); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. Run R20's final databases are byte for byte run R19's, the build of commit 0308c5c: the one flow change between them, footprint matching in the last repair, changed no cell.
+
+### Power recovery after release 1.3 (release 1.4 not yet built)
+
+Run R21 split release 1.3's power at typical (`runs/r21_power_breakdown.rst`): the ring's four bank reads a clock were 144 of a partition's 551 pJ a clock, although two of the four words had been read in the clock before.
+Each bank is now read only when its position is new (`doc/plan.rst`, Ring read), and the partition's next-segment register stands behind a clock gate; every partition output equals release 1.3's in every cycle of every testbench run (`make partition-compare`), and the top's RTL is release 1.3's.
+Run R23 (`runs/r23_power_rebuild.rst`) rebuilt both levels from an empty build folder at commit 04830aa:
+
+- `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.272 ns, hold +0.037 ns, port-register skew 0.312 ns), 54.489 mW against 63.331 mW in run R20 (-14.0%); on the steady workload 54.662 mW against 63.444 mW (-13.8%).
+- `iguazu_ttd`: not signed off, since its `electrical` check fails on one net (the queue's write-data mux for SRAM bit 13, 777.8 fF against 600 fF at slow; README, Open); its sign-off run had passed 23 checks and was in lvs, with routing, mutants, ir, drc, faults and record not yet reported, when this was landed; 261.49 mW against 297.28 mW in run R20 (-12.0%), and on the steady workload 262.07 mW against 297.62 mW (-11.9%).
+- The own checks did not run on run R23's layouts, and release 1.4 (its `make signoff`, release runs, hand-off views and tag) is not built yet.
+
+The power tool counts the ring writes at half their rate (their enable pins are one net, which it takes as two independent ones), 4.9 mW a partition and 19.5 mW for the block, in both runs alike; `scripts/power_breakdown.py` prints the figure counted by state beside it, and `doc/integration.rst` gives the block's power for chip integration.
 
 Release 1.2 is commit 762dd9e (tag `release-1.2`, run R18, `runs/r18_release_1_2.rst`), signed off at both levels with revision 0.1.3; its records stay as written. Releases 1.2 and 1.3 carry the outline of run R17 (`runs/r17_area_recovery.rst`), which recovered the top's area: the partitions leave the top a 117.6 um corridor on Metal5 along their north edge, the gaps between and beside them are 10.08 um, and a 30.24 um routing strip without rows lies under a 56-row band, so the die is 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1) with the top's logic at about 50.6% of its rows. A track budget (`make track-budget`) judged every outline at placement, and global routing after it. Run R17 could not finish the top's ECO round: detailed routing left 37 nets over the antenna ratio, where it had hopped long single-layer wires over blocked tracks that global routing had judged protected by their drivers, and the router's repair rerouted each whole net through the band and stalled. Since run R18 a diode goes beside each gate more than 150 um from its net's driver before global routing (2,428 in run R20): 9 nets failed after detailed routing, and the ECO round cleared them.
 
@@ -52,6 +64,7 @@ The table gives release 1.3 as signed off with revision 0.1.4 (run R20).
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | partition: no wire above Metal5, none on Metal5 in its corridor; top: no wire above TopMetal1; no fill above each level's top layer (`make targets-LEVEL`) | R20 |
 | static IR drop 3% (1.5% + 1.5%) | partition VDD 0.150%, VSS 0.145%; top VDD 0.263%, VSS 0.320%, ideal supplies at the TopMetal1 pins; sums 0.412% and 0.465% | R20 |
 | DRC, LVS, antennas | partition: drc (862 rules), lvs, routing and antenna pass; top: drc (590 rules), lvs, routing and antenna pass (the partition's inputs are not judged for antennas: its abstract has no antenna values) | R20 |
+| power at typical, sign-off's workload (aim: 10% less than release 1.3) | partition 63.33 -> 54.49 mW (-14.0%): ring reads 16.57 -> 8.24, ring writes 4.87 -> 4.87, clock tree 11.09 -> 10.93, registers 13.10 -> 12.55, combinational 16.95 -> 17.07 mW; block 297.28 -> 261.49 mW (-12.0%), the top's own cells 43.95 -> 43.54 mW; steady workload: partition 63.44 -> 54.66 mW (-13.8%), block 297.62 -> 262.07 mW (-11.9%) | R20, R21 -> R23 |
 | latency at most 20 cycles, equal to the model's | 18 measured (`bench_latency_cycles`, judged by sign-off's goal), model 18 | R20 |
 | throughput two beam samples per clock | 2.0 | R20 |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells per partition at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 at the top | R01 |
@@ -62,7 +75,10 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 - The top's flow result before its ECO round still breaks the electrical limits (run R20: 24 pins over the slew limit, 11 over the capacitance limit); the ECO round meets them. The long-net diodes are legalized away from their gates where the band is full (3,588 diodes moved 110,545 um in all, up to 208 um; only 737 of 2,428 lie within 5 um of a load of their net at the end of global routing), and the worst ring output drives a branch to such a diode 226 um from its gate whose global route detours over 3 mm of Metal5. The flow's repair counts each diode as a load against the fan-out limit, which sign-off does not. Five trials at global routing (diodes joined to their gates' nets before or after the last repair, far diodes removed, one diode for nearby gates) did not bring the result within the limits: one stopped on an inconsistent parasitics state, one left the ring outputs as they were, and the three measured after their last repair left 18 to 31 pins over, worst 4.3 to 7.6 ns of slew; none was kept (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in runs R19 and R20 (run R18: 8); the ECO round's repair cleared them.
-- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in runs R19 and R20 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns). The partition's port-register skew is 0.464 ns of the 0.5 ns limit: bank 3's data register `bank_data[114]` is the one direct register of a level-5 clock buffer whose other registers lie behind a long-wire buffer, and the project's late-branch step (`flow/common/clock_reach.tcl`) moved that buffer two levels up the tree on its registers' late mean, which took `bank_data[114]` ahead of the rest; the step judges a branch by its mean alone (`runs/r20_release_1_3.rst`).
+- Run R23's top breaks the capacitance and slew limits on one net, the queue's write-data mux for bit 13 of the low SRAM (777.8 fF against 600 fF at slow): the top's one ECO round sized the mux up, which put it under its new limit on the round's extraction, and the net's rebuilt wiring came out longer (`runs/r23_power_rebuild.rst`). Run R23's top is therefore not signed off.
+- The power tool counts the ring writes at half their rate (4.9 mW a partition); the partitions' Liberty views carry no power, so the top's figure counts each partition with the partition's own sign-off run, and the hand-off Liberty views have none.
+- The top's clock gates were taken back after run R22 (`runs/r22_power_build.rst`): the tree builder balanced each gated group with a chain of delay buffers, and global routing overflowed.
+- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in runs R19 and R20 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns). In release 1.3 the partition's port-register skew was 0.464 ns of the 0.5 ns limit, because the late-branch step (`flow/common/clock_reach.tcl`) judged a branch by its registers' mean and moved a buffer whose one direct register it took far ahead; the step now judges a branch by its earliest and latest registers and tries each move before keeping it, and run R23's partition reads 0.312 ns (`runs/r23_power_rebuild.rst`).
 - The utilization targets count every row: the partition's 51.9% includes the rows under its side-strip blockages (59% on the rows that take cells) and the top's includes the south strip's port-buffer rows (review rows F1, F2, G1, G2).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Four mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons. The fourth, a lost reset on a partition's `u_trajectory.d2` at the top, is new with the register file's change.
@@ -77,6 +93,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
 - `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: three in the partition, one at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
+- `make partition-compare` runs every testbench run with each partition built from the working tree's RTL and from release 1.3's and fails on the first cycle in which an output differs (in CI and among the own checks, with a twin that must fail). `scripts/power_breakdown.py OUT` splits a sign-off power run by kind and unit, and `signoff run signoff/power_steady/LEVEL.toml --only power --out DIR` measures the steady workload (its top configuration names the partition's steady figure, which must follow the partition's layout).
 - `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran on run R20's layouts (release 1.3) in 5 minutes and wrote every view; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
 
 | view | file | written by |
