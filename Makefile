@@ -150,8 +150,14 @@ abstract-ttd_channel: finish-ttd_channel
 # their extraction. Run R13's second round left one SRAM input 3 ps over its
 # slew limit, which its own extraction showed only afterwards, so a third
 # round repairs the second's.
+# The top takes two: in run R23 its one round sized the queue's write-data
+# mux for bit 13 of the low SRAM from mux2_1 to mux2_2 (0.49 pF on the net
+# against limits of 0.30 and 0.60 pF), so its check for drivers still over
+# their limit found none, and the net's wiring, rebuilt for the new cell,
+# came out at 777.8 fF in sign-off's extraction. The second round reads the
+# first round's extraction and buffers such a driver.
 ECO_ROUNDS_ttd_channel := 3
-ECO_ROUNDS_iguazu_ttd := 1
+ECO_ROUNDS_iguazu_ttd := 2
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0
 ECO_DATA_SLEW_ttd_channel := 0

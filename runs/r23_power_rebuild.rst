@@ -61,7 +61,9 @@ Before its ECO round sign-off's extraction read setup +0.12 ns and hold +0.10 ns
    signoff run signoff/iguazu_ttd.toml from 06:24 UTC: 23 checks passed (lock, design, size, bench, structure,
    crossings, equiv, placement, parasitics, corners, antenna, grid, slack, coverage, clocks, constrained,
    exceptions, sdc, macros, gatesim, power, rtl), then ir, routing, mutants and lvs passed (27 in all);
-   electrical failed; still in drc at 07:50 UTC
+   electrical failed; then drc, levels, goals and faults passed; ended 07:51 UTC:
+   SIGNOFF FAIL iguazu_ttd (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, record
+   figures: setup +0.144 ns, hold +0.102 ns, latency 18, 2 samples a clock, 261.49 mW
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_queue/_0794_/X 777.8 fF (at most 600)
    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_queue/u_queue_sram_low/wire2254/A 3.449 ns (at most 2.507),
         long_net_antenna2211/A 3.449 ns
@@ -77,6 +79,8 @@ On the steady workload (``signoff/power_steady/iguazu_ttd.toml``, each partition
 Not run
 -------
 
-The top's sign-off run had not ended when the work was landed, so its drc, faults and record checks are not reported and its figures are not in ``runs/signoff.csv`` (the partition's are, from its run with ``--record``; the top's rows are release 1.3's).
+The top's sign-off run ended at 07:51 UTC, after the run's record was first landed; its lines above are from its log (``build/signoff_logs/iguazu_ttd.log`` of the run's build).
+Its 17 figures were written to the ``runs/signoff.csv`` of the working tree that ran it and were not committed, so the top's rows there are release 1.3's.
+The ``make signoff`` that ran it had begun the own checks (flat timing) when the session ended, and none of them finished.
 The own checks (flat timing, corridor coupling, clock reports with the SRAM leads, scan shift, four-state, targets, partition comparison) did not run on run R23's layouts.
 The hand-off views were not written from run R23.

@@ -93,5 +93,5 @@ R22    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.07     0.00    
 R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         134       --     top clock gates: 68 delay buffers; stopped
 R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         3         --     trial T1: no command gate, fan-out step; gates taken back
 R23    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     0         0      empty build, 04830aa; SIGNOFF PASS; 54.49 mW (-14.0%); port skew 0.312
-R23    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        --        --         --         0         --     empty build, 04830aa; slack passes, electrical fails (1 net); run not ended; 261.49 mW (-12.0%)
+R23    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.102     0         0      empty build, 04830aa; SIGNOFF FAIL: 30 passed, electrical (1 net); 261.49 mW (-12.0%)
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

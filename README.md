@@ -35,7 +35,7 @@ Each bank is now read only when its position is new (`doc/plan.rst`, Ring read),
 Run R23 (`runs/r23_power_rebuild.rst`) rebuilt both levels from an empty build folder at commit 04830aa:
 
 - `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.272 ns, hold +0.037 ns, port-register skew 0.312 ns), 54.489 mW against 63.331 mW in run R20 (-14.0%); on the steady workload 54.662 mW against 63.444 mW (-13.8%).
-- `iguazu_ttd`: not signed off, since its `electrical` check fails on one net (the queue's write-data mux for SRAM bit 13, 777.8 fF against 600 fF at slow; README, Open); its sign-off run had passed 27 checks (lvs, ir, routing and mutants among them) and was in drc, with faults and record not yet reported, when this was landed; 261.49 mW against 297.28 mW in run R20 (-12.0%), and on the steady workload 262.07 mW against 297.62 mW (-11.9%).
+- `iguazu_ttd`: not signed off, since its `electrical` check fails on one net (the queue's write-data mux for SRAM bit 13, 777.8 fF against 600 fF at slow; README, Open); its sign-off run passed the other 30 checks (drc, lvs, ir, routing and mutants among them; setup +0.144 ns, hold +0.102 ns); 261.49 mW against 297.28 mW in run R20 (-12.0%), and on the steady workload 262.07 mW against 297.62 mW (-11.9%).
 - The own checks did not run on run R23's layouts, and release 1.4 (its `make signoff`, release runs, hand-off views and tag) is not built yet.
 
 The power tool counts the ring writes at half their rate (their enable pins are one net, which it takes as two independent ones), 4.9 mW a partition and 19.5 mW for the block, in both runs alike; `scripts/power_breakdown.py` prints the figure counted by state beside it, and `doc/integration.rst` gives the block's power for chip integration.
