@@ -14,7 +14,13 @@
 #
 # rst_n leaves the top's core reset synchronizer at the west end of the band
 # and runs up to 2.4 mm to partition 3 (0.4 ns clock-to-output and 2.1 ns of
-# buffered wire), so it arrives 2.5 ns after the clock.
+# buffered wire), which was planned as 2.5 ns after the clock. In run R24 it
+# reached u_channel1 about 3.2 ns after the partition's reference register
+# took the clock, and flat timing read -0.396 ns of recovery there. The top
+# cannot see that shortfall: the partition's timing view gives the top its
+# requirement at rst_n without this file's derates, 0.34 ns easier than the
+# partition's own timing. The partition therefore takes rst_n 3.5 ns after
+# the clock, the measured arrival with 0.3 ns to spare.
 
 if {![info exists ::sdc_mode]} {
   set ::sdc_mode flow
@@ -75,7 +81,7 @@ if {$::sdc_mode eq "shift"} {
   set scan_budget 4.85
   set scan_enable_budget 6.35
   set north_budget [expr {0.5 * $core_period}]
-  set reset_budget 2.5
+  set reset_budget 3.5
 }
 
 # CHANNEL INPUT

@@ -129,8 +129,8 @@ figure                                         partition  block      run
 sign-off's workload (release 1.3)              63.3 mW    297.3 mW   R20
 steady streaming (release 1.3)                 63.4 mW    297.6 mW   R21
 ring writes counted by state, added            4.9 mW     19.5 mW    R21
-sign-off's workload (ring reads halved)        54.5 mW    261.5 mW   R23
-steady streaming (ring reads halved)           54.7 mW    262.1 mW   R23
+sign-off's workload (power changes)            54.5 mW    261.5 mW   R24
+steady streaming (power changes)               54.7 mW    262.1 mW   R24
 =============================================  =========  =========  =====
 
 The power tool counts the ring writes at half their rate (plan, Power), so a supply plan should add the last row.
@@ -153,6 +153,7 @@ Estimates
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
 - The top's tree is balanced to the insertion delay of the partition's slow view less a 0.25 ns margin, measured on run R18's layout (0.40 ns from run R15's, 0.65 ns from run R08's), and the top repairs hold to 0.12 ns, since the partition's fast view reads hold into its input registers 0.066 ns better than flat timing.
 - The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge; the partition sizes its own fan-out from ``rst_n`` the same way (run R17).
+- The partition's timing views carry its input requirements without the SDC's 5% derates: at ``rst_n`` the slow view asks 3.457 ns, and the partition's own timing 3.795 ns with the derates and 3.463 ns without them (run R24's layout). A chip STA that reads the views sees the partitions' inputs that much easier than flat timing does; on run R24's layouts flat timing failed on the reset recovery into ``u_channel1`` (-0.396 ns), and the partition now takes ``rst_n`` at 3.5 ns after its clock where it took 2.5 ns (``runs/r24_release_1_4.rst``). The other input arcs were not compared.
 - The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on the layouts of runs R19 and R20 the coupling moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition (``runs/r20_release_1_3.rst``).
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 

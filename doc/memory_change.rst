@@ -37,7 +37,7 @@ ring writes         2 (one word into two banks)       2
 ring reads          4 (every bank)                    2 on average (one to four)
 ==================  ================================  ================================
 
-In the testbench's 12 runs the ring read 2.01 banks a clock on average while a channel was enabled (RTL, counted in a scratch copy), and on run R23's final netlist each bank was read in 0.497 of the clocks of sign-off's power workload and 0.499 of the steady one's (plan, Power).
+In the testbench's 12 runs the ring read 2.01 banks a clock on average while a channel was enabled (RTL, counted in a scratch copy), and on the final netlist of run R24 (equal to run R23's) each bank was read in 0.497 of the clocks of sign-off's power workload and 0.499 of the steady one's, and written in 0.500 of them (plan, Power).
 
 Queue
 -----

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3 (runs R21 to R23, toward release 1.4) are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3, built for release 1.4 in run R24 (commit d931c5d, ``runs/r24_release_1_4.rst``, after runs R21 to R23; both levels signed off, the flat timing of the partitions' reset recovery failing, so release 1.4 is not made), are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``) and the top's second ECO round (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -421,7 +421,7 @@ Inside a partition the cells stand only in the three bands, so the tree builder'
 In run R12 that gave 357 ps of clock slew at three middle-band registers, and the south band's port registers came 0.57 ns after the register mean at the slow corner, over the 0.5 ns port-register limit.
 After the tree, the partition puts a ``sg13g2_buf_16`` beside each group of registers that lies more than 150 um above or below its driver, and moves tree buffers with a register more than 0.2 ns after the mean one level up the tree at a time (``flow/common/clock_reach.tcl``).
 A move must keep the net that it joins within the fanout limit of 8 and add no bank crossing to the buffer's input wire; it is made and timed, and undone unless the branch's latest register comes in and its earliest, the direct loads of non-leaf buffers and the registers behind clock gates included, stays within 0.3 ns ahead of the mean (``CLOCK_EARLY_NS``).
-Up to release 1.3 the step judged a branch by its registers' mean and allowed 150 um more input wire: run R20 moved a buffer whose one direct register then sat 0.464 ns ahead of the mean, and on run R22's placement the length rule refused by 1 and 2 um the moves that the south band's input registers needed. Run R23's partition read 0.312 ns of port-register skew at sign-off.
+Up to release 1.3 the step judged a branch by its registers' mean and allowed 150 um more input wire: run R20 moved a buffer whose one direct register then sat 0.464 ns ahead of the mean, and on run R22's placement the length rule refused by 1 and 2 um the moves that the south band's input registers needed. Run R23's partition, and run R24's, which equals it byte for byte, read 0.312 ns of port-register skew at sign-off.
 Before these steps every clock net with more than 8 loads gets one buffer of its driver's kind for each group of at most 8 (``flow/common/clock_fanout.tcl``), since the tree builder's H-tree leaves out the buffers of levels whose branches are short and drove 16 leaf buffers from one buffer over the 128 next-segment registers (run R22).
 Run R13 built a first version, which moved only buffers whose registers were all late: it cleared the clock slew (the partition's ``clocks`` slew items passed) but moved the south band's leaf buffers off their repeater in the middle band onto a buffer in the north band, which then drove 1 mm of wire across two bank pairs, and the port registers came 0.65 ns after the mean.
 On run R12's tree the present version takes the port registers' largest offset from the mean, by global routing's estimate, from 0.59 to 0.38 ns (sign-off had read 0.57 ns on that tree), and the largest clock slew at slow from 0.46 to 0.19 ns.
@@ -450,6 +450,9 @@ After the placement repair the top now sizes every buffer of the reset's fan-out
 The tree holds 356 buffers; 222 are sized up in three rounds, and the slowest edge falls from 1.89 to 0.30 ns at placement (run R16).
 Inside a partition the reset ran through a chain of one-drive buffers from the flow's repair, 3.4 ns from ``u_channel0/rst_n`` on run R16's worst recovery path.
 The partition now sizes its tree from its ``rst_n`` port the same way: 280 buffers, 145 sized up in two rounds, slowest edge 1.05 ns before and 0.30 ns after at placement (run R17).
+In run R24 flat timing failed on this reset: -0.396 ns of recovery into ``u_channel1``'s window registers (``runs/r24_release_1_4.rst``).
+The partition's budget puts ``rst_n`` 2.5 ns after the clock at its reference register, and the top delivered it about 3.2 ns after to ``u_channel1``; the partition's view requires 0.34 ns less at ``rst_n`` than the partition's own timing does with the SDC's derates, so the top's sign-off did not show the shortfall.
+Inside the partition the last electrical repair on the global routes had split the reset's nets with one-drive buffers, after which only hold is repaired, and the path to the worst register took 5.16 ns (run R20: 1.63 ns).
 
 ``ring_clk`` enters on the west edge and has its own small tree, which reaches the ring slave and the register file's ring side beside the queue macros' east end, about 1.5 mm from the pin; its paths have 25 ns budgets in a 50 ns period.
 
@@ -584,6 +587,7 @@ Power and layers
   Placed at their gates where the band is full, the diodes are legalized up to 208 um away (110,545 um for the 3,588 diodes in run R19), and a branch out to such a diode can detour: a ring output drove 0.88 pF so at global routing in runs R19 and R20 (run R20's record, with five trials that did not cure it).
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
 - The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in runs R19 and R20 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
+- The ECO rounds on the routed database (``flow/common/eco.tcl``) judge each round on sign-off's extraction of the round before: three in the partition, two at the top from run R24 on. A round sizes each driver of a net over its limit to the strongest cell of its kind and buffers a driver still over its limit, both judged on the extraction before the round; the wiring that the round rebuilds for a resized cell is judged only by the next round. In run R23 the top's one round sized the queue's write-data mux for bit 13 of the low SRAM from ``mux2_1`` to ``mux2_2`` (0.49 pF on its net, limits 0.30 and 0.60 pF), and the rebuilt wiring came out at 777.8 fF; the second round of run R24 buffers it (``eco_cap_buffer0``), and sign-off's electrical check passes.
 
 Power
 -----
@@ -613,10 +617,10 @@ The changes that follow from it (RTL freeze):
 - The ring banks are read only at new positions (Ring read), two reads a clock in steady streaming instead of four.
 - The partition's next-segment register stands behind a clock gate (Clock gating).
 
-After them (run R23, pJ a clock, sign-off's workload):
+After them (run R24, pJ a clock, sign-off's workload; its partition equals run R23's byte for byte, and every figure below equals run R23's):
 
 ==============================  =========  =========
-partition, by kind              R20        R23
+partition, by kind              R20        R24
 ==============================  =========  =========
 ring reads                      144.0      71.6
 ring writes (as counted)        42.3       42.3

@@ -94,4 +94,10 @@ R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --      
 R22    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         3         --     trial T1: no command gate, fan-out step; gates taken back
 R23    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     0         0      empty build, 04830aa; SIGNOFF PASS; 54.49 mW (-14.0%); port skew 0.312
 R23    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.14     0.00       +0.102     0         0      empty build, 04830aa; SIGNOFF FAIL: 30 passed, electrical (1 net); 261.49 mW (-12.0%)
+R24    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round       +0.15     0.00       +0.102     --        0      trial T2: second ECO round on R23's top, 1 capacitance buffer; electrical passes
+R24    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.27     0.00       +0.037     0         0      empty build, d931c5d; SIGNOFF PASS, release run PASS; = R23; 54.49 mW (-14.0%)
+R24    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.15     0.00       +0.102     0         0      empty build, d931c5d; SIGNOFF PASS, release run PASS; 261.49 mW (-12.0%)
+R24    both         8, R24's layouts          flat timing     -0.40     -1.20      +0.027     --        --     own check fails: reset recovery into u_channel1; release 1.4 not made
+R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     +0.29     0.00       +0.044     0         0      trial T3: rst_n budget 3.5 ns; flat with R24's top +0.151 (+0.620 across); 300.6 fF
+R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 4     +0.29     0.00       +0.044     0         0      trial T3b: a fourth round on T3 changes nothing; 300.6 fF stays
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -4,21 +4,32 @@ Iguazu-TTD is the true-time-delay steering block of a LEO ground-terminal receiv
 It delays four subarray channels by programmed, slowly moving amounts (up to 8.5 us, with a cubic Lagrange interpolator for the fraction) and sums them into one beam, two complex samples per clock.
 Four identical hardened partitions `ttd_channel` (each a 2,048-sample ring in four two-port 512x32 SRAMs, the trajectory integrators and four Farrow units) stand under the top `iguazu_ttd`, which holds the segment queue (two 256x32 SRAMs), the time base, the beam unit, the control-ring slave and the front-end's through bus.
 
-![Floorplan of the top from run R23's final databases (commit 04830aa, the power changes on release 1.3's floorplan, revision 0.1.4): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
+![Floorplan of the top from run R24's final databases (release 1.4, commit d931c5d, on release 1.3's floorplan, revision 0.1.4): four partitions along the south edge with their ring SRAMs, a routing strip above them, and the band with the queue SRAMs at the west end and the top's cells coloured by unit](doc/layout.png)
 
-The picture is drawn by `scripts/floorplan_picture.py` (`make picture`) from both levels' final databases of run R23 (the partitions' cells in grey, the top's coloured by unit); release 1.3 (run R20) has the same floorplan.
+The picture is drawn by `scripts/floorplan_picture.py` from both levels' final databases of run R24 (the partitions' cells in grey, the top's coloured by unit), with the commands of `make picture` run on run R24's build; release 1.3 (run R20) has the same floorplan.
 
 ## Releases and what is signed off
 
-**Release 1.3 is commit bc2622b (tag `release-1.3`), built and judged by run R20 (`runs/r20_release_1_3.rst`) from an empty build folder, with the kit's standard-cell Liberty revision 0.1.4 in every stage and every check: `ttd_channel` and `iguazu_ttd` are both SIGNOFF PASS, in `make signoff` and in their release runs, and every own check passes with its twin failing as it must.**
+**Release 1.3 (commit bc2622b, tag `release-1.3`, run R20) is the latest release. Release 1.4 is not made: run R24 built commit d931c5d from an empty build folder, and both levels are SIGNOFF PASS in `make signoff` and in their release runs, but the project's own flat timing fails, so the commit is not tagged.**
 
-- `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed`; release run `SIGNOFF PASS ttd_channel: 31 passed`.
-- `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed`; release run `SIGNOFF PASS iguazu_ttd: 32 passed` (its record check passes all 19 items: each of the 17 recorded figures lies within 2% of its record).
-- Own checks in the same `make signoff`: flat timing in both modes at both corners, the corridor coupling, the clock reports, scan shift through every chain, the four-state runs and the target checks of both levels pass, and each twin fails.
+- `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.272 ns, hold +0.037 ns at fast, port-register skew 0.312 ns); release run `SIGNOFF PASS ttd_channel: 31 passed`.
+- `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.151 ns, hold +0.102 ns at fast); release run `SIGNOFF PASS iguazu_ttd: 32 passed`.
+- Own checks in the same `make signoff`: flat timing and the corridor coupling fail (below); the clock reports, scan shift through every chain, the four-state runs, the target checks of both levels and the partition comparison pass, and each twin fails as it must.
+- The miss: flat timing of both final netlists reads -0.396 ns of recovery at slow from the top's core reset synchronizer to `u_channel1/u_window/bank_data[15]` (6 endpoints in `u_channel1` and `u_channel2` under zero). The top delivers `rst_n` to `u_channel1` about 3.2 ns after the partition's reference register takes the clock, where the partition's budget is 2.5 ns; the partition's own reset path to that register takes 5.16 ns (run R20: 1.63 ns), so its recovery slack at sign-off fell from +1.61 to +0.27 ns and no longer covers the difference; and the partition's timing view gives the top a requirement at `rst_n` equal to the partition's own without the SDC's 5% derates, 0.34 ns easier than with them, so the top's sign-off passes (`runs/r24_release_1_4.rst`). The partition's reset budget is now 3.5 ns, the measured delivery with 0.3 ns to spare (trial T3; Open, below).
 - `signoff/pending` is empty.
-- The hand-off views (`make handoff-views`) are written from run R20's build, the partition's Liberty and the top's characterized on revision 0.1.4.
+- The hand-off views (`make handoff-views`) were written from run R24's build; their Liberty views carry no power (the flow writes the partition's timing models without it, and the top's Liberty is characterized for timing alone). The released hand-off views remain release 1.3's.
 
-Release 1.3 builds the block for revision 0.1.4 with the fixes of run R19 (`runs/r19_liberty_0_1_4.rst`), where release 1.2 had been judged with the flow platform's copy, revision 0.1.3. On release 1.2's layouts revision 0.1.4 fails setup at both levels (partition -0.163 ns at the Farrow coefficients, top -0.181 ns at the queue occupancy count) and flat hold at fast by 0.027 ns into `u_channel2`. The fixes:
+Run R24 recovers power against release 1.3 with the function, latency (18 cycles) and throughput (two beam samples a clock) unchanged.
+Run R21 split release 1.3's power at typical (`runs/r21_power_breakdown.rst`): the ring's four bank reads a clock were 144 of a partition's 551 pJ a clock, although two of the four words had been read in the clock before.
+Each bank is now read only when its position is new (`doc/plan.rst`, Ring read), and the partition's next-segment register stands behind a clock gate; every partition output equals release 1.3's in every cycle of every testbench run (`make partition-compare`), and the top's RTL is release 1.3's.
+The partition takes 54.489 mW against 63.331 mW (-14.0%) on sign-off's workload and 54.662 mW against 63.444 mW (-13.8%) on the steady one; the block 261.49 mW against 297.28 mW (-12.0%) and 262.07 mW against 297.62 mW (-11.9%), so both levels meet the aim of 10% less on both workloads.
+The late-branch step after the clock tree (`flow/common/clock_reach.tcl`) now judges a branch by its earliest and latest registers, and the partition's port-register skew fell from 0.464 ns to 0.312 ns (limit 0.5 ns).
+The top takes a second ECO round on the routed database: in run R23 its one round sized a queue write-data mux up and the rebuilt wiring came out at 777.8 fF against 600 fF (`runs/r23_power_rebuild.rst`); trial T2 and run R24 buffer it with the second round.
+Run R24 equals run R23 up to the top's first ECO round: the partition's final database is run R23's byte for byte.
+
+The power tool counts the ring writes at half their rate (their enable pins are one net, which it takes as two independent ones), 4.9 mW a partition and 19.5 mW for the block, in both releases alike; `scripts/power_breakdown.py` prints the figure counted by state beside it, and `doc/integration.rst` gives the block's power for chip integration.
+
+Release 1.3, commit bc2622b (tag `release-1.3`), was built and judged by run R20 (`runs/r20_release_1_3.rst`) from an empty build folder with revision 0.1.4: both levels SIGNOFF PASS, in `make signoff` and in their release runs, with every own check passing. It builds the block for revision 0.1.4 with the fixes of run R19 (`runs/r19_liberty_0_1_4.rst`), where release 1.2 had been judged with the flow platform's copy, revision 0.1.3. On release 1.2's layouts revision 0.1.4 fails setup at both levels (partition -0.163 ns at the Farrow coefficients, top -0.181 ns at the queue occupancy count) and flat hold at fast by 0.027 ns into `u_channel2`. The fixes:
 
 - The register file decodes STOP and ARM as it captures a command (cycle for cycle the same, proven by `scripts/rtl_equiv.sh`), which takes the top's worst path off the decode.
 - The partition moves the window's gates, stray Farrow and trajectory cells and bank 3's data registers into the north band after global placement: with revision 0.1.4 alone the placer had taken them south, 313 nets crossed banks 2 and 3 against 306 strip tracks, and global routing overflowed 3,366 times; the release's placement has 202 and no overflow.
@@ -26,25 +37,11 @@ Release 1.3 builds the block for revision 0.1.4 with the fixes of run R19 (`runs
 - Both levels repeat the flow's slew and capacitance repair on the final global routes, with footprint matching.
 - A new own check, `make corridor-coupling`, extracts each level with the other level's wiring in the partitions' corridor and times both.
 
-Run R20's partition is `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.240 ns, hold +0.033 ns at fast, port-register skew 0.464 ns). Its top is `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.143 ns at slow, hold +0.107 ns at fast, no electrical limit broken, IR VDD 0.263% and VSS 0.320%, die 6.538 mm2, drc with 590 rules, lvs and antenna pass); flat timing passes (setup +0.143 ns, hold +0.027 ns at fast, +0.075 ns across the boundary), the partitions' boundary registers sit -0.087 to +0.055 ns from the top's registers at their ports (run R18: +0.21 to +0.32 ns), and the corridor check passes: the other level's wiring moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition. Run R20's final databases are byte for byte run R19's, the build of commit 0308c5c: the one flow change between them, footprint matching in the last repair, changed no cell.
-
-### Power recovery after release 1.3 (release 1.4 not yet built)
-
-Run R21 split release 1.3's power at typical (`runs/r21_power_breakdown.rst`): the ring's four bank reads a clock were 144 of a partition's 551 pJ a clock, although two of the four words had been read in the clock before.
-Each bank is now read only when its position is new (`doc/plan.rst`, Ring read), and the partition's next-segment register stands behind a clock gate; every partition output equals release 1.3's in every cycle of every testbench run (`make partition-compare`), and the top's RTL is release 1.3's.
-Run R23 (`runs/r23_power_rebuild.rst`) rebuilt both levels from an empty build folder at commit 04830aa:
-
-- `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.272 ns, hold +0.037 ns, port-register skew 0.312 ns), 54.489 mW against 63.331 mW in run R20 (-14.0%); on the steady workload 54.662 mW against 63.444 mW (-13.8%).
-- `iguazu_ttd`: not signed off, since its `electrical` check fails on one net (the queue's write-data mux for SRAM bit 13, 777.8 fF against 600 fF at slow; README, Open); its sign-off run passed the other 30 checks (drc, lvs, ir, routing and mutants among them; setup +0.144 ns, hold +0.102 ns); 261.49 mW against 297.28 mW in run R20 (-12.0%), and on the steady workload 262.07 mW against 297.62 mW (-11.9%).
-- The own checks did not run on run R23's layouts, and release 1.4 (its `make signoff`, release runs, hand-off views and tag) is not built yet.
-
-The power tool counts the ring writes at half their rate (their enable pins are one net, which it takes as two independent ones), 4.9 mW a partition and 19.5 mW for the block, in both runs alike; `scripts/power_breakdown.py` prints the figure counted by state beside it, and `doc/integration.rst` gives the block's power for chip integration.
-
 Release 1.2 is commit 762dd9e (tag `release-1.2`, run R18, `runs/r18_release_1_2.rst`), signed off at both levels with revision 0.1.3; its records stay as written. Releases 1.2 and 1.3 carry the outline of run R17 (`runs/r17_area_recovery.rst`), which recovered the top's area: the partitions leave the top a 117.6 um corridor on Metal5 along their north edge, the gaps between and beside them are 10.08 um, and a 30.24 um routing strip without rows lies under a 56-row band, so the die is 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1) with the top's logic at about 50.6% of its rows. A track budget (`make track-budget`) judged every outline at placement, and global routing after it. Run R17 could not finish the top's ECO round: detailed routing left 37 nets over the antenna ratio, where it had hopped long single-layer wires over blocked tracks that global routing had judged protected by their drivers, and the router's repair rerouted each whole net through the band and stalled. Since run R18 a diode goes beside each gate more than 150 um from its net's driver before global routing (2,428 in run R20): 9 nets failed after detailed routing, and the ECO round cleared them.
 
 Release 1.1 is commit 1639acb (tag `release-1.1`, run R16): `ttd_channel` SIGNOFF PASS, `iguazu_ttd` SIGNOFF OPEN on the die-area goal alone (6.765 mm2 against at most 6.6 mm2). Release 1.0 is commit 0456ef6 (run R15).
 
-The table gives release 1.3 as signed off with revision 0.1.4 (run R20).
+The table gives release 1.3 as signed off with revision 0.1.4 (run R20), and its power row the power changes of run R24 against it.
 
 | target | measured | run |
 |---|---|---|
@@ -64,7 +61,7 @@ The table gives release 1.3 as signed off with revision 0.1.4 (run R20).
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | partition: no wire above Metal5, none on Metal5 in its corridor; top: no wire above TopMetal1; no fill above each level's top layer (`make targets-LEVEL`) | R20 |
 | static IR drop 3% (1.5% + 1.5%) | partition VDD 0.150%, VSS 0.145%; top VDD 0.263%, VSS 0.320%, ideal supplies at the TopMetal1 pins; sums 0.412% and 0.465% | R20 |
 | DRC, LVS, antennas | partition: drc (862 rules), lvs, routing and antenna pass; top: drc (590 rules), lvs, routing and antenna pass (the partition's inputs are not judged for antennas: its abstract has no antenna values) | R20 |
-| power at typical, sign-off's workload (aim: 10% less than release 1.3) | partition 63.33 -> 54.49 mW (-14.0%): ring reads 16.57 -> 8.24, ring writes 4.87 -> 4.87, clock tree 11.09 -> 10.93, registers 13.10 -> 12.55, combinational 16.95 -> 17.07 mW; block 297.28 -> 261.49 mW (-12.0%), the top's own cells 43.95 -> 43.54 mW; steady workload: partition 63.44 -> 54.66 mW (-13.8%), block 297.62 -> 262.07 mW (-11.9%) | R20, R21 -> R23 |
+| power at typical, sign-off's workload (aim: 10% less than release 1.3) | partition 63.33 -> 54.49 mW (-14.0%): ring reads 16.57 -> 8.24, ring writes 4.87 -> 4.87, clock tree 11.09 -> 10.93, registers 13.10 -> 12.55, combinational 16.95 -> 17.07 mW; block 297.28 -> 261.49 mW (-12.0%), the top's own cells 43.95 -> 43.53 mW; steady workload: partition 63.44 -> 54.66 mW (-13.8%), block 297.62 -> 262.07 mW (-11.9%); the later figures are run R24's, not released | R20, R21 -> R24 |
 | latency at most 20 cycles, equal to the model's | 18 measured (`bench_latency_cycles`, judged by sign-off's goal), model 18 | R20 |
 | throughput two beam samples per clock | 2.0 | R20 |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells per partition at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 at the top | R01 |
@@ -73,12 +70,14 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
+- Release 1.4 is not made: on run R24's layouts the project's flat timing reads -0.396 ns of recovery at slow from the top's core reset into `u_channel1`'s window registers (and -0.100 ns into `u_channel2`'s), which both levels' sign-off passes; `make corridor-coupling` fails on the same path. The top delivers `rst_n` about 0.7 ns after the partition's 2.5 ns budget, the partition's own reset path grew to 5.16 ns (run R20: 1.63 ns) when the last electrical repair on the global routes split it with one-drive buffers and no setup repair followed, and the partition's timing view carries its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (`runs/r24_release_1_4.rst`). The partition's reset budget is now 3.5 ns (`constraints/ttd_channel.sdc`): in trial T3, a partition built with it, flat timing with run R24's top passes (setup +0.151 ns, +0.620 ns across the boundary, hold +0.040 ns at fast), but that partition's electrical check fails by 0.6 fF on one register after its third ECO round, and a fourth ECO round does not repair it, since the ECO's own check reads that net under its limit (trial T3b); the next build needs a margin in the ECO's capacitance check (`runs/r24_release_1_4.rst`).
 - The top's flow result before its ECO round still breaks the electrical limits (run R20: 24 pins over the slew limit, 11 over the capacitance limit); the ECO round meets them. The long-net diodes are legalized away from their gates where the band is full (3,588 diodes moved 110,545 um in all, up to 208 um; only 737 of 2,428 lie within 5 um of a load of their net at the end of global routing), and the worst ring output drives a branch to such a diode 226 um from its gate whose global route detours over 3 mm of Metal5. The flow's repair counts each diode as a load against the fan-out limit, which sign-off does not. Five trials at global routing (diodes joined to their gates' nets before or after the last repair, far diodes removed, one diode for nearby gates) did not bring the result within the limits: one stopped on an inconsistent parasitics state, one left the ring outputs as they were, and the three measured after their last repair left 18 to 31 pins over, worst 4.3 to 7.6 ns of slew; none was kept (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in runs R19 and R20 (run R18: 8); the ECO round's repair cleared them.
-- Run R23's top breaks the capacitance and slew limits on one net, the queue's write-data mux for bit 13 of the low SRAM (777.8 fF against 600 fF at slow): the top's one ECO round sized the mux up, which put it under its new limit on the round's extraction, and the net's rebuilt wiring came out longer (`runs/r23_power_rebuild.rst`). Run R23's top is therefore not signed off.
-- The power tool counts the ring writes at half their rate (4.9 mW a partition); the partitions' Liberty views carry no power, so the top's figure counts each partition with the partition's own sign-off run, and the hand-off Liberty views have none.
+- An ECO round judges the wiring that it rebuilds for a resized driver only in the next round: run R23's top, with one round, broke the capacitance and slew limits on one net (777.8 fF against 600 fF), which the top's second round repairs in run R24 (`runs/r24_release_1_4.rst`). The partition's third round and the top's second made no change that a further round would judge.
+- The power tool counts the ring writes at half their rate (4.9 mW a partition); the partitions' Liberty views carry no power, so the top's figure counts each partition with the partition's own sign-off run, and the hand-off Liberty views of both levels have none (the flow's timing models and the top's characterization are written without power).
+- The power tool may count a flop's unconditional clock-pin table on top of its conditional one (up to 12.6 mW over the block if so); the figures are given as the tool counts them. Clock gates on the window's bank data registers and on the queue's read rows were not tried (about 0.5 mW a partition and 0.9 mW at the top by run R21's breakdown).
 - The top's clock gates were taken back after run R22 (`runs/r22_power_build.rst`): the tree builder balanced each gated group with a chain of delay buffers, and global routing overflowed.
-- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in runs R19 and R20 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns). In release 1.3 the partition's port-register skew was 0.464 ns of the 0.5 ns limit, because the late-branch step (`flow/common/clock_reach.tcl`) judged a branch by its registers' mean and moved a buffer whose one direct register it took far ahead; the step now judges a branch by its earliest and latest registers and tries each move before keeping it, and run R23's partition reads 0.312 ns (`runs/r23_power_rebuild.rst`).
+- The queue SRAMs take the clock 0.911 ns ahead of the top's registers at slow in runs R19 and R20 (plan about 0.8 ns; runs R17 and R18 built the same branch and read 0.886 and 1.050 ns). In release 1.3 the partition's port-register skew was 0.464 ns of the 0.5 ns limit, because the late-branch step (`flow/common/clock_reach.tcl`) judged a branch by its registers' mean and moved a buffer whose one direct register it took far ahead; the step now judges a branch by its earliest and latest registers and tries each move before keeping it, and runs R23 and R24 read 0.312 ns at the partition (`runs/r24_release_1_4.rst`).
 - The utilization targets count every row: the partition's 51.9% includes the rows under its side-strip blockages (59% on the rows that take cells) and the top's includes the south strip's port-buffer rows (review rows F1, F2, G1, G2).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
 - Four mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons. The fourth, a lost reset on a partition's `u_trajectory.d2` at the top, is new with the register file's change.
@@ -89,12 +88,12 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
-- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18 and R20 ran plain `make signoff` and the release runs after it. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
+- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18, R20 and R24 ran plain `make signoff` and the release runs after it. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
-- `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: three in the partition, one at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
+- `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: three in the partition, two at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
 - `make partition-compare` runs every testbench run with each partition built from the working tree's RTL and from release 1.3's and fails on the first cycle in which an output differs (in CI and among the own checks, with a twin that must fail). `scripts/power_breakdown.py OUT` splits a sign-off power run by kind and unit, and `signoff run signoff/power_steady/LEVEL.toml --only power --out DIR` measures the steady workload (its top configuration names the partition's steady figure, which must follow the partition's layout).
-- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran on run R20's layouts (release 1.3) in 5 minutes and wrote every view; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
+- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran on run R24's layouts (release 1.4) in 5 minutes and wrote every view, Liberty without power; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
 
 | view | file | written by |
 |---|---|---|
