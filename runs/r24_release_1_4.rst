@@ -130,8 +130,9 @@ Each trial built the partition alone from synthesis to the end of its ECO rounds
         flat timing, func at fast: hold +0.040 ns (+0.048 ns across the boundary)
    T3b  a fourth ECO round on T3: 0 cells changed; electrical fails as in T3 (300.6 fF): the round's own
         timer, on the same extraction, finds no driver over its limit
-   T4   sign-off extraction before the three ECO rounds +0.28, +0.34, +0.33 ns (as T3); its checks and flat
-        timing had not ended when this record was written
+   T4   sign-off extraction before the three ECO rounds +0.28, +0.34, +0.33 ns (as T3); after them recovery
+        +0.289 ns, hold +0.044 ns; electrical fails as in T3 (300.6 fF); flat timing with run R24's top passes in
+        both modes at both corners (func slow setup +0.151 ns, +0.624 ns across the boundary; hold +0.039 ns at fast)
 
 Run R24's reset path fails flat timing because the partition's budget was easier than what the top delivers; with the budget at the top's measured arrival, the partition's flow builds and repairs its reset tree to it, and the flat reset paths pass with 0.62 ns to spare on the same top.
 Since runs repeat exactly at fixed thread counts, a make signoff with T3's change alone would give T3's partition, and its electrical check would fail by 0.6 fF after the third ECO round. A fourth round (T3b) does not repair it, because the ECO's own check, on sign-off's extraction, reads the net under its limit; the ECO's capacitance check needs a margin against sign-off's, which is not yet written or tried.
@@ -232,7 +233,7 @@ What did not run, and what is open
 ----------------------------------
 
 - Release 1.4 is not made: flat timing and the corridor check fail on the partitions' reset recovery, though both levels are SIGNOFF PASS and their release runs pass. The partition's reset budget is raised to 3.5 ns (``constraints/ttd_channel.sdc``, after trial T3) for the next build, which must run from an empty build folder with the release runs and own checks again.
-- Trial T3's partition fails sign-off's electrical check by 0.6 fF on one register (``u_window/bank_data[15]``, 300.6 fF against 300 fF) after its third ECO round, and a fourth round does not repair it (T3b); the next build needs a margin in the ECO's capacitance check against sign-off's, or another remedy, and must be judged whole. Trial T4 had not ended.
+- Trial T3's partition fails sign-off's electrical check by 0.6 fF on one register (``u_window/bank_data[15]``, 300.6 fF against 300 fF) after its third ECO round, and a fourth round does not repair it (T3b); the next build needs a margin in the ECO's capacitance check against sign-off's, or another remedy, and must be judged whole. Trial T4's setup repair after the last repair changed no figure that matters here, and is not kept.
 - The trials rebuilt the partition only: the top was not built on their views, and no trial ran drc, lvs, power or the other sign-off checks.
 - The partition's view carries its requirement at ``rst_n`` without the SDC's derates (measured on that pin alone); the other input arcs of the view were not compared with the partition's own timing, and flat timing, which passes on every other path, is the project's measure of them.
 - The ring SRAMs lead the partition's registers by 0.705 ns and the queue SRAMs the top's by 0.891 ns (plan about 0.8 ns); sign-off's setup and hold at both pass.

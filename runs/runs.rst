@@ -100,4 +100,5 @@ R24    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.15     0.00    
 R24    both         8, R24's layouts          flat timing     -0.40     -1.20      +0.027     --        --     own check fails: reset recovery into u_channel1; release 1.4 not made
 R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     +0.29     0.00       +0.044     0         0      trial T3: rst_n budget 3.5 ns; flat with R24's top +0.151 (+0.620 across); 300.6 fF
 R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 4     +0.29     0.00       +0.044     0         0      trial T3b: a fourth round on T3 changes nothing; 300.6 fF stays
+R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     +0.29     0.00       +0.044     0         0      trial T4: T3 and a setup repair after the last repair; as T3 (+0.624 across); not kept
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================
