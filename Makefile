@@ -76,7 +76,14 @@ $(foreach level,$(LEVELS),$(call fill_config,$(level))): $(BUILD)/%/fill.json: M
 	  fill['layers'] = {name: layer for name, layer in fill['layers'].items() if name in sys.argv[3:]}; \
 	  json.dump(fill, open(sys.argv[2], 'w'), indent=2)" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@ $(FILL_LAYERS_$*)
 
-finish = @if [ -f $(call RESULTS,$(1))/6_final.gds ] && [ $(call RESULTS,$(1))/6_final.gds -nt $(call RESULTS,$(1))/5_route.odb ]; then \
+# The ECO rounds replace 6_1_fill.odb, so rounds of a changed ECO start again
+# from the flow's fill of the routed database, never from an earlier ECO's
+# result.
+finish = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; checksum=$(call eco_checksum,$(1)); \
+  if [ ! -f $$stamp ] || [ "$$checksum" != "$$(cat $$stamp)" ]; then \
+    rm -f $(call RESULTS,$(1))/6_1_fill.odb $(call RESULTS,$(1))/6_final.gds; \
+  fi; \
+  if [ -f $(call RESULTS,$(1))/6_final.gds ] && [ $(call RESULTS,$(1))/6_final.gds -nt $(call RESULTS,$(1))/5_route.odb ]; then \
     echo "$(1): the GDS is newer than the routed database"; \
   else \
     $(call ORFS,$(1)) finish NUM_CORES=$(ROUTE_THREADS) FILL_CONFIG=$(call fill_config,$(1)); \
@@ -164,11 +171,11 @@ ECO_DATA_SLEW_ttd_channel := 0
 ECO_DATA_SLEW_iguazu_ttd := 0
 ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
+eco_checksum = $$({ cat flow/common/eco.tcl flow/common/corridor_fill.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum)
 # The round fills the layout again, with the level's own fill layers: with the
 # platform's, run R12's rounds drew fill on TopMetal1 and TopMetal2 in the
 # partition and on TopMetal2 at the top.
-eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; \
-  checksum=$$({ cat flow/common/eco.tcl flow/common/corridor_fill.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum); \
+eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; checksum=$(call eco_checksum,$(1)); \
   if [ -f $$stamp ] && [ $$stamp -nt $(call RESULTS,$(1))/5_route.odb ] && [ "$$checksum" = "$$(cat $$stamp)" ]; then \
     echo "$(1): ECO done on this routed database"; \
   else \

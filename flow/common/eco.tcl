@@ -117,14 +117,33 @@ dict for {name inst} $drivers {
 # read-address register driving 340.7 fF (at most 300) through three ECO
 # rounds, and run R13's top a ring-slave register driving 308.6 fF, each
 # judged under its limit by the repair's estimate. Each driver that the
-# extraction still shows over its limit gets a sg13g2_buf_16 beside it, which
-# takes all its loads.
-with_output_to_variable violators {
-  report_check_types -max_capacitance -violators
+# extraction shows at 98% of its limit or above gets a
+# sg13g2_buf_16 beside it, which takes all its loads.
+# The drivers are read from the report's worst pins with their figures, not
+# from its violators: OpenSTA compares a capacitance slack with zero to
+# within 1e-15 F, so a driver up to 1 fF over its limit is no violator.
+# Trial T3's partition kept u_window/bank_data[15] at 300.57 fF (at most
+# 300) through a fourth round that way, while sign-off's electrical check
+# failed it. The margin also covers the round's own rebuilt wiring.
+set cap_margin 0.02
+with_output_to_variable worst_caps {
+  report_check_types -max_capacitance -max_count 1000 -digits 5
+}
+set cap_drivers {}
+set cap_rows 0
+foreach line [split $worst_caps "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit cap]} continue
+  incr cap_rows
+  if {$cap >= (1.0 - $cap_margin) * $limit} {
+    lappend cap_drivers $name
+    puts [format "ECO: %s drives %.1f fF against %.1f" $name [expr {$cap * 1000}] [expr {$limit * 1000}]]
+  }
+}
+if {$cap_rows == 0} {
+  error "ECO: the capacitance report lists no pins"
 }
 set cap_buffers 0
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name $cap_drivers {
   set iterm [eco_iterm $name]
   if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
   set net [$iterm getNet]
