@@ -163,8 +163,13 @@ abstract-ttd_channel: finish-ttd_channel
 # their limit found none, and the net's wiring, rebuilt for the new cell,
 # came out at 777.8 fF in sign-off's extraction. The second round reads the
 # first round's extraction and buffers such a driver.
-ECO_ROUNDS_ttd_channel := 3
-ECO_ROUNDS_iguazu_ttd := 2
+# Each round's changes are judged only by the next round's extraction, so
+# the counts are maxima: the rounds end early with a round that changes
+# nothing, whose input is then the final layout. Trial T5's partition, with
+# three rounds, ended with its third round's upsizing and rebuilt wiring
+# unjudged, and sign-off read one SRAM input 25 ps over its slew limit.
+ECO_ROUNDS_ttd_channel := 5
+ECO_ROUNDS_iguazu_ttd := 3
 ECO_CLOCK_REACH := 300
 ECO_CLOCK_SLEW := 0
 ECO_DATA_SLEW_ttd_channel := 0
@@ -189,6 +194,9 @@ eco = @stamp=$(BUILD)/$(1)/stamps/eco.sha1; checksum=$(call eco_checksum,$(1)); 
         ECO_SPEF_fast=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef && \
       grep -q "^ECO complete" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco$$round.log && \
       $(call ORFS,$(1)) do-6_report NUM_CORES=$(ROUTE_THREADS) || exit 1; \
+      if grep -q "^ECO: 0 cells changed or new" $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/6_eco$$round.log; then \
+        echo "$(1): ECO round $$round changed nothing, the rounds end"; break; \
+      fi; \
     done; \
     $(call ORFS,$(1)) do-gds NUM_CORES=$(ROUTE_THREADS) && echo "$$checksum" > $$stamp; \
   fi
