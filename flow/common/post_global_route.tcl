@@ -7,15 +7,17 @@
 # again on the nets it buffered. Both match footprints, so that no delay cell
 # becomes a buffer: the flow's helpers pass the platform's setting in the
 # stages before global routing only, and run R19's repair here ran without it.
-# It uses no buffer weaker than sg13g2_buf_4, as the ECO's repair: its
-# one-drive buffers split the partition's reset net in runs R23 and R24, one
-# of them (fanout8071) driving 145 fF of routed wire at 0.92 ns of slew, and
-# the partition's reset path grew from 1.63 ns (run R20) to 5.16 ns, with no
-# setup repair after this one to take them out again.
+# It uses no buffer weaker than sg13g2_buf_4 and no delay cell, as the
+# ECO's repair: its one-drive buffers split the partition's reset net in
+# runs R23 and R24, one of them (fanout8071) driving 145 fF of routed wire
+# at 0.92 ns of slew, and the partition's reset path grew from 1.63 ns
+# (run R20) to 5.16 ns, with no setup repair after this one to take them out
+# again. With the weak buffers alone barred, the same split took a
+# sg13g2_dlygate4sd1_1 (run R25's first, stopped build).
 estimate_parasitics -global_routing
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -verbose -match_cell_footprint
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
