@@ -176,7 +176,7 @@ ECO_DATA_SLEW_ttd_channel := 0
 ECO_DATA_SLEW_iguazu_ttd := 0
 ECO_SETTINGS = $(ECO_ROUNDS_$(1)) $(ECO_CLOCK_REACH) $(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW_$(1))
 ECO_EXTRACTION = $(BUILD)/$(1)/eco/extraction
-eco_checksum = $$({ cat flow/common/eco.tcl flow/common/corridor_fill.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum)
+eco_checksum = $$({ cat flow/common/eco.tcl flow/common/corridor_fill.tcl flow/common/reset_drive.tcl; echo $(call ECO_SETTINGS,$(1)); } | sha1sum)
 # The round fills the layout again, with the level's own fill layers: with the
 # platform's, run R12's rounds drew fill on TopMetal1 and TopMetal2 in the
 # partition and on TopMetal2 at the top.

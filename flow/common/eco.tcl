@@ -112,6 +112,16 @@ dict for {name inst} $drivers {
   incr upsized
 }
 
+# RESET TREE
+# The placement's reset drive (reset_drive.tcl) sizes the reset's fan-out
+# tree on the placement estimate; after routing run R25's top drove 266 fF
+# from a sg13g2_buf_1 in that tree (fanout4437, a 1.67 ns edge, 1.30 ns of
+# delay), and flat timing read -0.222 ns of recovery into u_channel1, which
+# the partition's view, without the SDC's derates, hid from the top's own
+# timing. The same sizing runs again here on the extraction.
+set ::reset_drive_extracted 1
+source $::env(FLOW_COMMON)/reset_drive.tcl
+
 # DRIVERS STILL OVER THEIR CAPACITANCE LIMIT
 # Upsizing does not raise a register's limit: run R14's partition kept a
 # read-address register driving 340.7 fF (at most 300) through three ECO

@@ -109,7 +109,15 @@ proc reset_slowest {names} {
   return $worst
 }
 
-estimate_parasitics -placement
+# At placement the edges come from the placement estimate; in the ECO rounds
+# (::reset_drive_extracted set) from sign-off's extraction that the round has
+# read, which a resized buffer leaves in place.
+proc reset_drive_parasitics {} {
+  if {![info exists ::reset_drive_extracted] || !$::reset_drive_extracted} {
+    estimate_parasitics -placement
+  }
+}
+reset_drive_parasitics
 puts [format "Reset drive: slowest edge in the tree %.3f ns before sizing" [reset_slowest [dict keys $tree]]]
 for {set round 1} {$round <= $::env(RESET_DRIVE_ROUNDS)} {incr round} {
   set resized 0
@@ -122,7 +130,7 @@ for {set round 1} {$round <= $::env(RESET_DRIVE_ROUNDS)} {incr round} {
     replace_cell [get_cells $name] [lindex $::reset_buffer_sizes [expr {$size + 1}]]
     incr resized
   }
-  estimate_parasitics -placement
+  reset_drive_parasitics
   puts [format "Reset drive: round %d sized up %d buffers, slowest edge %.3f ns" $round $resized \
     [reset_slowest [dict keys $tree]]]
   if {!$resized} break
