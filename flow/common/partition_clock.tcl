@@ -57,34 +57,6 @@ proc chain_head {block} {
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-
-# CLOCK PIN BUFFERS
-# Each partition's clock pin gets a sg13g2_buf_16 of its own, placed at the
-# band's edge above the pin, so that the partition takes its clock as its own
-# sign-off does: from one cell close to the port. In run R25 one buffer drove
-# the pins of u_channel0 and u_channel1 over a net that global routing had
-# taken 2.8 mm round the partitions (run R24: 0.87 mm); 0.5 ns of that wire at
-# the fast corner lay between the last common pin and both of the
-# partition's first clock buffers, the derates on it did not cancel, and flat
-# timing read -0.013 ns of hold inside u_channel0 where the partition's own
-# sign-off read +0.041 ns. The buffers stand before the balance below, which
-# counts them.
-set dbu [$block getDbUnitsPerMicron]
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
-  set iterm [$inst findITerm $::env(PARTITION_CLOCK_PIN)]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 932 "[$inst getName] has no net on $::env(PARTITION_CLOCK_PIN)"
-  }
-  set box [$iterm getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y [expr {double([$box yMax]) / $dbu + $::env(PARTITION_CLOCK_BUFFER_RISE)}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$inst getName]/$::env(PARTITION_CLOCK_PIN)] \
-    -location [list $x $y] -buffer_name partition_clock_buffer$pin_buffers -net_name partition_clock_net$pin_buffers
-  incr pin_buffers
-}
-puts "Partition clock: $pin_buffers pin buffers"
 estimate_parasitics -placement
 set insertion [partition_insertion $::env(PARTITION_CLOCK_VIEW)]
 set removed 0

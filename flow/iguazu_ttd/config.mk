@@ -99,10 +99,6 @@ export GPL_TIMING_DRIVEN = 0
 export PARTITION_MASTER = ttd_channel
 export PARTITION_CLOCK_VIEW = $(PARTITION_VIEWS)/ttd_channel_slow.lib
 export PARTITION_CLOCK_MARGIN = 0.25
-# Each partition's clock pin has a buffer of its own, this far (um) above the
-# pin, in the band's first rows (partition_clock.tcl).
-export PARTITION_CLOCK_PIN = clk
-export PARTITION_CLOCK_BUFFER_RISE = 32
 # The partition's fast timing view reads hold into its input registers
 # 0.066 ns better than flat timing of the same layouts with the same library
 # (run R18, revision 0.1.3, ch2_in_data[10] into u_channel2: +0.080 ns in the
