@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3, built for release 1.4 in run R24 (commit d931c5d, ``runs/r24_release_1_4.rst``, after runs R21 to R23; both levels signed off, the flat timing of the partitions' reset recovery failing, so release 1.4 is not made), are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``) and the top's second ECO round (Power and layers). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3, built for release 1.4 in run R24 (commit d931c5d, ``runs/r24_release_1_4.rst``, after runs R21 to R23; both levels signed off, the flat timing of the partitions' reset recovery failing, so release 1.4 is not made), are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``) and the top's second ECO round (Power and layers). Run R25 (commit 8b3c614, ``runs/r25_release_1_4.rst``) built the partition's 3.5 ns reset budget, the last repair on the global routes without one-drive buffers and delay cells, the ECO's capacitance margin and ECO rounds that end with a round without change (Reset distribution, Power and layers); its partition signs off, its top fails flat timing on the reset tree and on the clock net to two partitions, the ECO's reset sizing follows from it (Reset distribution), and the clock nets to the partitions' pins are open (Clock plan). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -438,6 +438,7 @@ On run R18's layout, with revision 0.1.4, that margin left the boundary register
 The margin is now 0.25 ns: half the difference, 0.064 ns at the fast corner, is 0.15 ns at the slow one, where the chain's buffers take 0.094 ns against 0.041 ns.
 The partition's fast view also reads hold into its input registers 0.066 ns better than flat timing of the same layouts with the same library (run R18, revision 0.1.3: +0.080 against +0.014 ns from ``ch2_in_data[10]``), and the top's flow repairs hold against that view, so the top repairs to a hold margin of 0.12 ns, the partition to 0.05 ns.
 In run R19, with revision 0.1.4 at every stage, the chain kept all its buffers, the boundary registers sat -0.087 to +0.055 ns from the top's registers at their ports, and flat hold across the boundary read +0.075 ns at the fast corner (setup +0.731 ns at slow).
+In run R25 one top buffer drove the pins of ``u_channel0`` and ``u_channel1`` over a net that global routing took 2.8 mm round the partitions (run R24: 0.87 mm); the derates on its 0.5 ns of wire at fast after the last common pin cost the partition's internal hold 54 ps, and flat timing read -0.013 ns inside ``u_channel0``. A ``sg13g2_buf_16`` of its own at each partition's clock pin, in the band's first rows, was tried (trial T7) and taken back: that top failed global routing with congestion after the flow's repair at global routing, where run R25's same placement had routed (``runs/r25_release_1_4.rst``). The clock nets to the partitions' pins are open.
 The partitions' clock pins are not reached alike: in run R15 ``u_channel0`` and ``u_channel3`` got the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires; in run R18 the four were reached within 0.06 ns of each other (0.835 to 0.891 ns at slow), and every partition's boundary registers sat after the top's.
 
 Reset distribution
@@ -453,6 +454,9 @@ The partition now sizes its tree from its ``rst_n`` port the same way: 280 buffe
 In run R24 flat timing failed on this reset: -0.396 ns of recovery into ``u_channel1``'s window registers (``runs/r24_release_1_4.rst``).
 The partition's budget puts ``rst_n`` 2.5 ns after the clock at its reference register, and the top delivered it about 3.2 ns after to ``u_channel1``; the partition's view requires 0.34 ns less at ``rst_n`` than the partition's own timing does with the SDC's derates, so the top's sign-off did not show the shortfall.
 Inside the partition the last electrical repair on the global routes had split the reset's nets with one-drive buffers, after which only hold is repaired, and the path to the worst register took 5.16 ns (run R20: 1.63 ns).
+The partition's budget is now 3.5 ns, the arrival that flat timing measured on run R24's top with 0.3 ns to spare (``constraints/ttd_channel.sdc``), and the last repair on the global routes uses no buffer weaker than ``sg13g2_buf_4`` and no delay cell: in trial T5 its one split of the reset net behind the antenna diodes was a ``sg13g2_buf_1`` driving 145 fF at 0.92 ns of slew, and with the weak buffers alone barred it took a delay cell (``runs/r25_release_1_4.rst``).
+In run R25 the partition's worst recovery slack is +0.540 ns on the 3.5 ns budget, and flat timing of run R25's partition with run R24's top passes with +0.876 ns across the boundary at slow.
+Run R25's top then failed flat timing on its own reset tree by 0.222 ns: after routing a ``sg13g2_buf_1`` of it drove 266 fF with a 1.67 ns edge, since the reset drive sizes the tree on the placement estimate alone. Each ECO round now sizes the tree again on sign-off's extraction, with the same rule (``flow/common/eco.tcl``, RESET TREE); on run R25's top one such round sized 27 buffers and flat recovery came to +0.219 ns (trial T6).
 
 ``ring_clk`` enters on the west edge and has its own small tree, which reaches the ring slave and the register file's ring side beside the queue macros' east end, about 1.5 mm from the pin; its paths have 25 ns budgets in a 50 ns period.
 
@@ -587,7 +591,7 @@ Power and layers
   Placed at their gates where the band is full, the diodes are legalized up to 208 um away (110,545 um for the 3,588 diodes in run R19), and a branch out to such a diode can detour: a ring output drove 0.88 pF so at global routing in runs R19 and R20 (run R20's record, with five trials that did not cure it).
   A diode counts as a load of 1 in the Liberty's fan-out limit, which the flow's repair therefore keeps; sign-off counts it as capacitance only.
 - The flow repairs slew and capacitance before its timing repair, power recovery and antenna repair at global routing, and these left long nets over both limits: 13 pins at the top in run R18 (``u_queue/write_slot[3]`` drove 0.70 pF by global routing's estimate), which only the ECO round repaired. Both levels now repair them once more on the final global routes, repair hold again and route the changed nets again, both with footprint matching so that no delay cell becomes a buffer (``flow/common/post_global_route.tcl``). On run R18's database such a second repair inserted 15 buffers and left no violation; in runs R19 and R20 it repaired 14 nets at the top, but the flow's result before the ECO round still broke the slew limit on 24 pins (README, Open). Run R19's repair ran without footprint matching, which the flow's helpers pass only before global routing; no delay cell of either level changed its cell between the clock tree and global routing.
-- The ECO rounds on the routed database (``flow/common/eco.tcl``) judge each round on sign-off's extraction of the round before: three in the partition, two at the top from run R24 on. A round sizes each driver of a net over its limit to the strongest cell of its kind and buffers a driver still over its limit, both judged on the extraction before the round; the wiring that the round rebuilds for a resized cell is judged only by the next round. In run R23 the top's one round sized the queue's write-data mux for bit 13 of the low SRAM from ``mux2_1`` to ``mux2_2`` (0.49 pF on its net, limits 0.30 and 0.60 pF), and the rebuilt wiring came out at 777.8 fF; the second round of run R24 buffers it (``eco_cap_buffer0``), and sign-off's electrical check passes.
+- The ECO rounds on the routed database (``flow/common/eco.tcl``) judge each round on sign-off's extraction of the round before: at most five in the partition and three at the top from run R25 on, ending with the first round that changes nothing, so that the last round's input is the final layout (three and two in run R24). A round sizes each driver of a net over its limit to the strongest cell of its kind and buffers a driver still over its limit, both judged on the extraction before the round; the wiring that the round rebuilds for a resized cell is judged only by the next round. In run R23 the top's one round sized the queue's write-data mux for bit 13 of the low SRAM from ``mux2_1`` to ``mux2_2`` (0.49 pF on its net, limits 0.30 and 0.60 pF), and the rebuilt wiring came out at 777.8 fF; the second round of run R24 buffers it (``eco_cap_buffer0``), and sign-off's electrical check passes. The check for drivers still over their capacitance limit reads the report's worst pins with their figures and buffers each driver at 98% of its limit or above: OpenSTA's list of violators compares a capacitance slack with zero to within 1 fF, and a partition register at 300.57 fF against 300 fF passed four rounds unbuffered (trial T3b) while sign-off's electrical check failed it (``runs/r25_release_1_4.rst``).
 
 Power
 -----

@@ -101,4 +101,11 @@ R24    both         8, R24's layouts          flat timing     -0.40     -1.20   
 R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     +0.29     0.00       +0.044     0         0      trial T3: rst_n budget 3.5 ns; flat with R24's top +0.151 (+0.620 across); 300.6 fF
 R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 4     +0.29     0.00       +0.044     0         0      trial T3b: a fourth round on T3 changes nothing; 300.6 fF stays
 R24    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     +0.29     0.00       +0.044     0         0      trial T4: T3 and a setup repair after the last repair; as T3 (+0.624 across); not kept
+R25    ttd_channel  8, 806.4 x 1,712.34       ECO round 3     -0.12     -0.71      +0.044     0         0      trial T5: T3 with the ECO's 98% capacitance step; 1 slew pin over (0.620 ns)
+R25    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.24     0.00       +0.041     0         0      empty build, 8b3c614; SIGNOFF PASS, release run PASS; 54.61 mW (-13.8%); port skew 0.363
+R25    both         8, R25 and R24 layouts    flat timing     +0.15     0.00       +0.035     --        --     partition of R25 with R24's top: passes, +0.876 across the boundary at slow
+R25    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 3     +0.20     0.00       +0.100     0         0      empty build, 8b3c614; rounds end in the third; sign-off stopped, 22 passed
+R25    both         8, R25's layouts          flat timing     -0.22     -1.53      -0.013     --        --     own check fails: top reset tree (buf_1, 266 fF); hold in u_channel0 (clock detour)
+R25    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 4     +0.22     0.00       +0.103     --        --     trial T6: reset tree sized on the extraction; flat recovery +0.219, hold -0.013
+R25    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         GRT-0116  --     trial T7: a buffer at each partition clock pin; congestion after the flow's repair
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

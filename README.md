@@ -10,19 +10,23 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
 
 ## Releases and what is signed off
 
-**Release 1.3 (commit bc2622b, tag `release-1.3`, run R20) is the latest release. Release 1.4 is not made: run R24 built commit d931c5d from an empty build folder, and both levels are SIGNOFF PASS in `make signoff` and in their release runs, but the project's own flat timing fails, so the commit is not tagged.**
+**Release 1.3 (commit bc2622b, tag `release-1.3`, run R20) is the latest release. Release 1.4 is not made: run R25 built commit 8b3c614 from an empty build folder, its partition is SIGNOFF PASS in `make signoff` and in its release run, but the project's own flat timing fails on run R25's top, so the build was stopped during the top's sign-off and the commit is not tagged.**
 
-- `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.272 ns, hold +0.037 ns at fast, port-register skew 0.312 ns); release run `SIGNOFF PASS ttd_channel: 31 passed`.
-- `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.151 ns, hold +0.102 ns at fast); release run `SIGNOFF PASS iguazu_ttd: 32 passed`.
-- Own checks in the same `make signoff`: flat timing and the corridor coupling fail (below); the clock reports, scan shift through every chain, the four-state runs, the target checks of both levels and the partition comparison pass, and each twin fails as it must.
-- The miss: flat timing of both final netlists reads -0.396 ns of recovery at slow from the top's core reset synchronizer to `u_channel1/u_window/bank_data[15]` (6 endpoints in `u_channel1` and `u_channel2` under zero). The top delivers `rst_n` to `u_channel1` about 3.2 ns after the partition's reference register takes the clock, where the partition's budget is 2.5 ns; the partition's own reset path to that register takes 5.16 ns (run R20: 1.63 ns), so its recovery slack at sign-off fell from +1.61 to +0.27 ns and no longer covers the difference; and the partition's timing view gives the top a requirement at `rst_n` equal to the partition's own without the SDC's 5% derates, 0.34 ns easier than with them, so the top's sign-off passes (`runs/r24_release_1_4.rst`). The partition's reset budget is now 3.5 ns, the measured delivery with 0.3 ns to spare (trial T3; Open, below).
+- `ttd_channel` (run R25): `SIGNOFF PASS ttd_channel: 30 passed` (recovery +0.540 ns on the 3.5 ns reset budget, setup +0.243 ns, hold +0.041 ns at fast, port-register skew 0.363 ns, 54.608 mW); release run `SIGNOFF PASS ttd_channel: 31 passed`.
+- `iguazu_ttd` (run R25): its sign-off run had passed 22 checks, none failed, when it was stopped for trial T7 below (lvs, drc, ir, routing, mutants, faults, goals, levels and record had not ended).
+- Flat timing of run R25's two final netlists fails in two places (`runs/r25_release_1_4.rst`):
+  - -0.222 ns of recovery at slow from the top's core reset into `u_channel1`: after routing, a `sg13g2_buf_1` of the top's reset tree drives 266 fF with a 1.67 ns edge (1.30 ns of delay), and the partition's timing view, which gives its requirement at `rst_n` without the SDC's derates (0.34 ns easier), hides the miss from the top's own timing and sign-off;
+  - -0.013 ns of hold at fast inside `u_channel0`: one top buffer drives the clock pins of `u_channel0` and `u_channel1`, global routing took that net 2.8 mm round the partitions (run R24: 0.87 mm), and the derates on the 0.5 ns of wire after the last common pin, which the common-path credit does not return, cost the partition's internal hold 54 ps against its own sign-off's +0.041 ns.
+- Trial T6 (a further ECO round on run R25's top that sizes the reset tree again on the extraction) brings the reset recovery to +0.219 ns flat (+0.927 ns across the boundary); the hold miss stays. The ECO's reset sizing is committed for the next build. Trial T7 (run R25's top again from its clock tree with a buffer of its own at each partition's clock pin) failed global routing with congestion and was taken back, so the hold miss has no fix yet.
+- Fixed for run R25 and kept: the ECO's capacitance step reads the report's worst pins and buffers every driver at 98% of its limit or above (OpenSTA's violator list compares a capacitance slack with zero to within 1 fF, so trial T3's register at 300.57 fF against 300 fF was never buffered); the last repair on the global routes uses no buffer weaker than `sg13g2_buf_4` and no delay cell; the ECO rounds are maxima (five in the partition, three at the top) and end with the first round that changes nothing. Run R25's partition ended its rounds in the fifth, the top in the third.
 - `signoff/pending` is empty.
-- The hand-off views (`make handoff-views`) were written from run R24's build; their Liberty views carry no power (the flow writes the partition's timing models without it, and the top's Liberty is characterized for timing alone). The released hand-off views remain release 1.3's.
+- The hand-off views were not written from run R25; the last ones are run R24's, and the released ones release 1.3's. Their Liberty views carry no power (the flow writes the partition's timing models without it, and the top's Liberty is characterized for timing alone).
 
 Run R24 recovers power against release 1.3 with the function, latency (18 cycles) and throughput (two beam samples a clock) unchanged.
 Run R21 split release 1.3's power at typical (`runs/r21_power_breakdown.rst`): the ring's four bank reads a clock were 144 of a partition's 551 pJ a clock, although two of the four words had been read in the clock before.
 Each bank is now read only when its position is new (`doc/plan.rst`, Ring read), and the partition's next-segment register stands behind a clock gate; every partition output equals release 1.3's in every cycle of every testbench run (`make partition-compare`), and the top's RTL is release 1.3's.
 The partition takes 54.489 mW against 63.331 mW (-14.0%) on sign-off's workload and 54.662 mW against 63.444 mW (-13.8%) on the steady one; the block 261.49 mW against 297.28 mW (-12.0%) and 262.07 mW against 297.62 mW (-11.9%), so both levels meet the aim of 10% less on both workloads.
+Run R25's partition takes 54.608 mW (-13.8%) on sign-off's workload and 54.781 mW (-13.7%) on the steady one, and the block 262.86 mW (-11.7%) on the steady one, each partition counted at 54.781 mW; the block's figure on sign-off's workload was not written, since the top's sign-off run was stopped.
 The late-branch step after the clock tree (`flow/common/clock_reach.tcl`) now judges a branch by its earliest and latest registers, and the partition's port-register skew fell from 0.464 ns to 0.312 ns (limit 0.5 ns).
 The top takes a second ECO round on the routed database: in run R23 its one round sized a queue write-data mux up and the rebuilt wiring came out at 777.8 fF against 600 fF (`runs/r23_power_rebuild.rst`); trial T2 and run R24 buffer it with the second round.
 Run R24 equals run R23 up to the top's first ECO round: the partition's final database is run R23's byte for byte.
@@ -70,10 +74,11 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- Release 1.4 is not made: on run R24's layouts the project's flat timing reads -0.396 ns of recovery at slow from the top's core reset into `u_channel1`'s window registers (and -0.100 ns into `u_channel2`'s), which both levels' sign-off passes; `make corridor-coupling` fails on the same path. The top delivers `rst_n` about 0.7 ns after the partition's 2.5 ns budget, the partition's own reset path grew to 5.16 ns (run R20: 1.63 ns) when the last electrical repair on the global routes split it with one-drive buffers and no setup repair followed, and the partition's timing view carries its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (`runs/r24_release_1_4.rst`). The partition's reset budget is now 3.5 ns (`constraints/ttd_channel.sdc`): in trial T3, a partition built with it, flat timing with run R24's top passes (setup +0.151 ns, +0.620 ns across the boundary, hold +0.040 ns at fast), but that partition's electrical check fails by 0.6 fF on one register after its third ECO round, and a fourth ECO round does not repair it, since the ECO's own check reads that net under its limit (trial T3b); the next build needs a margin in the ECO's capacitance check (`runs/r24_release_1_4.rst`).
+- Release 1.4 is not made. Run R24's flat timing failed on the partitions' reset recovery (-0.396 ns into `u_channel1`), which the partition's 3.5 ns reset budget and the last repair without one-drive buffers mend (run R25's partition with run R24's top: +0.876 ns across the boundary). Run R25's own top then fails flat timing on its reset tree (-0.222 ns; a `sg13g2_buf_1` driving 266 fF after routing) and on hold inside `u_channel0` at fast (-0.013 ns; the top's clock net to two partitions' pins detoured 2.8 mm). The ECO rounds now size the reset tree again on the extraction (trial T6: +0.219 ns flat). The clock-net detour has no fix yet: a top buffer at each partition's clock pin (trial T7) made the top's global routing fail with congestion. Once it has one, the next build must run from an empty build folder with both levels' sign-off, the own checks and the release runs (`runs/r25_release_1_4.rst`).
+- The partition's timing view gives the top its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (run R24), so only flat timing judges the reset paths into the partitions; the view's other input arcs were not compared with the partition's own timing.
 - The top's flow result before its ECO round still breaks the electrical limits (run R20: 24 pins over the slew limit, 11 over the capacitance limit); the ECO round meets them. The long-net diodes are legalized away from their gates where the band is full (3,588 diodes moved 110,545 um in all, up to 208 um; only 737 of 2,428 lie within 5 um of a load of their net at the end of global routing), and the worst ring output drives a branch to such a diode 226 um from its gate whose global route detours over 3 mm of Metal5. The flow's repair counts each diode as a load against the fan-out limit, which sign-off does not. Five trials at global routing (diodes joined to their gates' nets before or after the last repair, far diodes removed, one diode for nearby gates) did not bring the result within the limits: one stopped on an inconsistent parasitics state, one left the ring outputs as they were, and the three measured after their last repair left 18 to 31 pins over, worst 4.3 to 7.6 ns of slew; none was kept (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in runs R19 and R20 (run R18: 8); the ECO round's repair cleared them.
-- An ECO round judges the wiring that it rebuilds for a resized driver only in the next round: run R23's top, with one round, broke the capacitance and slew limits on one net (777.8 fF against 600 fF), which the top's second round repairs in run R24 (`runs/r24_release_1_4.rst`). The partition's third round and the top's second made no change that a further round would judge.
+- An ECO round judges the wiring that it rebuilds for a resized driver only in the next round: run R23's top, with one round, broke the capacitance and slew limits on one net (777.8 fF against 600 fF), and trial T5's partition, with three, left an SRAM input 25 ps over its slew limit. The rounds now end with the first that changes nothing, at most five in the partition and three at the top; run R25's partition needed all five, so a layout that needs more would end with the last round's changes unjudged (`runs/r25_release_1_4.rst`).
 - The power tool counts the ring writes at half their rate (4.9 mW a partition); the partitions' Liberty views carry no power, so the top's figure counts each partition with the partition's own sign-off run, and the hand-off Liberty views of both levels have none (the flow's timing models and the top's characterization are written without power).
 - The power tool may count a flop's unconditional clock-pin table on top of its conditional one (up to 12.6 mW over the block if so); the figures are given as the tool counts them. Clock gates on the window's bank data registers and on the queue's read rows were not tried (about 0.5 mW a partition and 0.9 mW at the top by run R21's breakdown).
 - The top's clock gates were taken back after run R22 (`runs/r22_power_build.rst`): the tree builder balanced each gated group with a chain of delay buffers, and global routing overflowed.
@@ -88,9 +93,9 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
-- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18, R20 and R24 ran plain `make signoff` and the release runs after it. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
+- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the clock reports, the scan shift and four-state simulations and the target checks. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18, R20, R24 and R25 ran plain `make signoff` and the release runs after it (run R25 only the partition's). A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
-- `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: three in the partition, two at the top). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
+- `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: at most five in the partition and three at the top, ending with the first round that changes nothing; a changed ECO starts its rounds again from the flow's fill of the routed database). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
 - `make partition-compare` runs every testbench run with each partition built from the working tree's RTL and from release 1.3's and fails on the first cycle in which an output differs (in CI and among the own checks, with a twin that must fail). `scripts/power_breakdown.py OUT` splits a sign-off power run by kind and unit, and `signoff run signoff/power_steady/LEVEL.toml --only power --out DIR` measures the steady workload (its top configuration names the partition's steady figure, which must follow the partition's layout).
 - `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran on run R24's layouts (release 1.4) in 5 minutes and wrote every view, Liberty without power; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
