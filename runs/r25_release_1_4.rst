@@ -169,6 +169,9 @@ Run R25's top ran again from its clock tree in a scratch working tree with that 
 
 The step is taken back (``runs/runs.rst`` has the row); the congestion was not traced to a region, and no other remedy for the clock net was tried.
 
+The route guides of both runs' tops (``route.guide``, read with a short script) show the Metal5 row along the partitions' north edge between the two clock pins (y 1,728 to 1,735.2 um, x 410 to 1,058 um) about as full in run R25 as in run R24: 16 other nets there against 19, at most 13 a global-routing cell against 14, so the detour comes from a row near its capacity rather than from a new obstruction; the partition's LEF is the same file in both runs.
+TopMetal1 carries 1.3% of its capacity at the top; a layer range for the top's clock nets that includes it, or a guide for the nets to the partitions' pins, was not tried.
+
 What did not run, and what is open
 ----------------------------------
 
