@@ -170,7 +170,7 @@ Run R25's top ran again from its clock tree in a scratch working tree with that 
 The step is taken back (``runs/runs.rst`` has the row); the congestion was not traced to a region, and no other remedy for the clock net was tried.
 
 The route guides of both runs' tops (``route.guide``, read with a short script) show the Metal5 row along the partitions' north edge between the two clock pins (y 1,728 to 1,735.2 um, x 410 to 1,058 um) about as full in run R25 as in run R24: 16 other nets there against 19, at most 13 a global-routing cell against 14, so the detour comes from a row near its capacity rather than from a new obstruction; the partition's LEF is the same file in both runs.
-TopMetal1 carries 1.3% of its capacity at the top; a layer range for the top's clock nets that includes it, or a guide for the nets to the partitions' pins, was not tried.
+TopMetal1 carries 1.3% of its capacity at the top. A global route of run R25's clock-tree database with ``set_routing_layers -clock Metal4-TopMetal1`` added to the layer script (scratch working tree, ``do-5_1_grt`` on eight threads, 18:41 to 18:45 UTC) came out the same as run R25's (2,542,723 um; ``clknet_1_0_2_clk`` 3,031 um of guides, 2,686 of them on Metal5), so the setting did not reach the clock nets, which was not traced; the sibling net to ``u_channel2`` and ``u_channel3`` (``clknet_1_1_2_clk``) takes 958 um in both runs. A guide for the nets to the partitions' pins was not tried.
 
 What did not run, and what is open
 ----------------------------------
