@@ -24,7 +24,7 @@ floorplan_inputs = flow/common/outline.mk flow/common/session.tcl flow/common/tr
 place_inputs = $(wildcard flow/$(1)/post_global_place.tcl) flow/common/post_global_place.tcl flow/common/scan_chains.tcl flow/common/post_resize.tcl flow/common/reset_drive.tcl \
   flow/common/check_legal.tcl
 cts_inputs = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_fanout.tcl flow/common/clock_reach.tcl flow/common/macro_clock.tcl \
-  flow/common/partition_clock.tcl
+  flow/common/partition_clock.tcl flow/common/clock_port_buffer.tcl
 route_inputs = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl flow/common/port_buffers.tcl $(wildcard flow/$(1)/partition_antennas.tcl)
 
 # Two makes can read one level's stamps at once (`make signoff` builds the top

@@ -28,6 +28,7 @@ module ttd_ring_slave (
   logic [7:0]      output_byte;
 
   logic [3:0]      input_position;                 // bytes of the frame already taken, up to 8
+  logic            frame_before;                   // ring_in_frame in the cycle before
   logic [3:0]      output_position;
   logic            at_byte0;
   logic            at_byte1;
@@ -99,17 +100,26 @@ module ttd_ring_slave (
   end
 
   // BYTE POSITIONS
+  // A byte is a B0 only after a cycle with ring_in_frame low. That cycle is seen through a
+  // ring reset by a flop without reset, and the reset leaves the input position at 8, so that
+  // a frame that was in progress at the release is taken as bytes beyond B7 to its end and
+  // forwarded unchanged.
+  always_ff @(posedge ring_clk) begin
+    frame_before <= ring_in_frame;
+  end
+
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      input_position  <= '0;
+      input_position  <= 4'd8;
       output_position <= '0;
     end else begin
-      input_position  <= ring_in_frame ? input_position + {3'd0, ~input_position[3]} : '0;
+      input_position  <= !ring_in_frame ? 4'd0 :
+                         at_byte0       ? 4'd1 : input_position + {3'd0, ~input_position[3]};
       output_position <= line_frame[6] ? output_position + {3'd0, ~output_position[3]} : '0;
     end
   end
 
-  assign at_byte0 = ring_in_frame & (input_position == 4'd0);
+  assign at_byte0 = ring_in_frame & ~frame_before;
   assign at_byte1 = ring_in_frame & (input_position == 4'd1);
   assign at_byte2 = ring_in_frame & (input_position == 4'd2);
   assign at_byte6 = ring_in_frame & (input_position == 4'd6);

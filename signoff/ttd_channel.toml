@@ -32,10 +32,12 @@ name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 6.35]
 
+# rst_n takes the reset budget of constraints/ttd_channel.sdc and the plan
+# (Reset distribution), 3.5 ns after the clock.
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["*"]

@@ -13,6 +13,10 @@ if {[info exists ::env(CLOCK_REACH)]} {
   source $::env(FLOW_COMMON)/clock_reach.tcl
 }
 source $::env(FLOW_COMMON)/macro_clock.tcl
+# In the partition the clock port then drives one buffer (clock_port_buffer.tcl).
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+  source $::env(FLOW_COMMON)/clock_port_buffer.tcl
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so

@@ -51,6 +51,11 @@ export WINDOW_OFFSET = 6
 # cell drove the long wire to the SRAMs, which the root buffer now drives, so
 # the margin is cut from 0.3 to 0.1 ns (run R12 measured 0.865 ns with 0.3).
 export MACRO_CLOCK_LEAD_MARGIN = 0.1
+# After the tree, the clock port drives one buffer, CLOCK_PORT_BUFFER_DEPTH um
+# inside the port (flow/common/clock_port_buffer.tcl).
+export CLOCK_PORT = clk
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
+export CLOCK_PORT_BUFFER_DEPTH = 8
 # The bands between the bank pairs: clock_reach.tcl repeats the tree's wires
 # that reach registers more than 150 um away and moves up the tree the
 # branches with a register more than 0.2 ns after the mean at slow. Its

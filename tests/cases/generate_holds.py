@@ -8,10 +8,18 @@ from pathlib import Path
 CASES = Path(__file__).resolve().parent
 sys.path.insert(0, str(CASES))
 
-from generate import (CMD, CORE, ENABLE, FLAGS, MODE_RANDOM, RESET_MIN_PS, RING, STATE, Case,  # noqa: E402
-                      channel_delays, chain, crossings, model, random_params)
+from generate import (CMD, CORE, ENABLE, FLAG_THROUGH_RESET, FLAGS, GAIN, MODE_RANDOM, RESET_MIN_PS,  # noqa: E402
+                      RING, RING_NS, STATE, Case, channel_delays, chain, crossings, model,
+                      random_params)
 
 EPOCH_LEAD = 30
+RING_PS = int(RING_NS * 1000)
+THROUGH_GAIN = 0x1234
+THROUGH_END = 2500               # core cycles after the second epoch, past the ring resets' frames
+
+# A frame for the slave itself whose bytes, taken from its B0 on, would write 0x000000C9 to
+# GAIN: 00 (hop count 0), 00 (write), 0C (GAIN), C9 00 00 00 (data), 5A (status byte)
+GAIN_WRITE_BYTES = [0x00, 0x00, GAIN, 0xC9, 0x00, 0x00, 0x00, 0x5A]
 
 
 def trajectories():
@@ -44,6 +52,31 @@ def check_coverage(epoch, segments, until):
                 raise ValueError(f"holds: no crossing with advance {advance} into bank {bank}")
         if advance not in wraps:
             raise ValueError(f"holds: no crossing with advance {advance} at the ring wrap")
+
+
+def through_reset(case, data, length, taken_at_release=None):
+    """A frame sent through a ring reset, then a read of GAIN, which the frame must leave as it
+    was. The reset is asserted at a falling edge of ring_clk (the master's cycle), so it rises
+    a few picoseconds after one, between the rising edges R0 and R1, and the slave takes its
+    first byte at R3. With `taken_at_release` None the frame starts at the master's first cycle
+    after the release, so that its B0 is taken at R2, the last edge in reset; otherwise it
+    starts in the reset and byte `taken_at_release` is taken at R3. Every byte taken from R3 on
+    must leave unchanged, and none may be read as a B0."""
+    case.wait_replies()
+    case.wait_ring(16)
+    case.reset(RING)
+    case.wait_ps(RESET_MIN_PS)
+    if taken_at_release is not None:
+        frame = case.raw(data, length, [0] * 8)
+        frame.flags |= FLAG_THROUGH_RESET
+        case.wait_ps((taken_at_release - 2) * RING_PS + 2)
+        case.release(RING)
+    else:
+        case.release(RING)
+        frame = case.raw(data, length, [0] * 8)
+        frame.flags |= FLAG_THROUGH_RESET
+    case.poll()
+    case.read(GAIN, expect=THROUGH_GAIN)
 
 
 def holds_case():
@@ -107,7 +140,19 @@ def holds_case():
     case.epoch(second)
     case.at(second + 100)
     case.read(STATE)
-    case.end(second + 1000)
+
+    # PHASE 1, continued: frames through a ring reset (interface specification, Control ring
+    # and Resets), each followed by a read of GAIN: an eight-byte frame for another slave (hop
+    # count 5) whose B0 is taken at the last edge in reset, and two long frames begun in reset
+    # whose bytes from the release on would make a write of GAIN
+    case.write(GAIN, THROUGH_GAIN)
+    through_reset(case, [0x05] + GAIN_WRITE_BYTES[:7], 8)
+    through_reset(case, [0x37, 0x11, 0x22, 0x33] + GAIN_WRITE_BYTES + [0x44, 0x55], 14,
+                  taken_at_release=4)
+    through_reset(case, [0x37] + list(range(0x61, 0x68)) + GAIN_WRITE_BYTES, 16,
+                  taken_at_release=8)
+    case.at(second + THROUGH_END)
+    case.end(second + THROUGH_END + 100)
     return case
 
 
