@@ -249,6 +249,38 @@ $(foreach level,$(LEVELS),check-floorplan-broken-$(level)): check-floorplan-brok
 	grep '^FAIL orientation .*R90' $(BUILD)/$*/broken/floorplan_check.log
 	@echo "The floorplan check failed on the turned macro, as it must."
 
+# The top's check runs again on its final layout, where the ECO rounds are
+# done, and its twin must fail on a scratch copy of that database with the
+# beam_out_valid pin moved from the north edge to the south edge.
+FLOORPLAN_FINAL := $(call RESULTS,iguazu_ttd)/6_final.odb
+FLOORPLAN_BROKEN := $(BUILD)/iguazu_ttd/broken_final
+.PHONY: check-floorplan-final-iguazu_ttd check-floorplan-final-broken-iguazu_ttd
+check-floorplan-final-iguazu_ttd:
+	CHECK_DATABASE=$(FLOORPLAN_FINAL) $(call ORFS,iguazu_ttd) run RUN_SCRIPT=$(ROOT)/scripts/floorplan_check.py \
+	  RUN_LOG_NAME_STEM=floorplan_check_final
+
+check-floorplan-final-broken-iguazu_ttd:
+	@mkdir -p $(FLOORPLAN_BROKEN)
+	printf '%s\n' 'read_db $(FLOORPLAN_FINAL)' \
+	  'set block [ord::get_db_block]' \
+	  'set bterm [$$block findBTerm beam_out_valid]' \
+	  'set bpin [lindex [$$bterm getBPins] 0]' \
+	  'set shape [lindex [$$bpin getBoxes] 0]' \
+	  'set layer [$$shape getTechLayer]' \
+	  'set x0 [$$shape xMin]' 'set x1 [$$shape xMax]' 'set height [$$shape getDY]' \
+	  'set south [[$$block getDieArea] yMin]' \
+	  'odb::dbBPin_destroy $$bpin' \
+	  'set bpin [odb::dbBPin_create $$bterm]' \
+	  'odb::dbBox_create $$bpin $$layer $$x0 $$south $$x1 [expr {$$south + $$height}]' \
+	  '$$bpin setPlacementStatus PLACED' \
+	  'puts "Moved beam_out_valid to the south edge at x [expr {($$x0 + $$x1) / 2.0 / [$$block getDbUnitsPerMicron]}] um"' \
+	  'write_db $(FLOORPLAN_BROKEN)/6_final.odb' > $(FLOORPLAN_BROKEN)/move_pin.tcl
+	openroad -no_init -threads 1 -exit $(FLOORPLAN_BROKEN)/move_pin.tcl
+	! CHECK_DATABASE=$(FLOORPLAN_BROKEN)/6_final.odb $(call ORFS,iguazu_ttd) run RUN_SCRIPT=$(ROOT)/scripts/floorplan_check.py \
+	  RUN_LOG_NAME_STEM=floorplan_check_final_broken > $(FLOORPLAN_BROKEN)/floorplan_check.log 2>&1
+	grep "^FAIL pin sides: .*beam_out_valid on \['south'\], wanted north" $(FLOORPLAN_BROKEN)/floorplan_check.log
+	@echo "The floorplan check failed on the moved pin, as it must."
+
 # CLEAN
 .PHONY: clean
 clean:
@@ -296,6 +328,7 @@ track-budget: place-iguazu_ttd
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := flat-timing flat-timing-broken corridor-coupling corridor-coupling-broken \
+  check-floorplan-final-iguazu_ttd check-floorplan-final-broken-iguazu_ttd \
   $(foreach level,$(LEVELS),clock-report-$(level)) clock-report-broken \
   $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-broken-$(level) four-state-$(level) four-state-broken-$(level)) \
   $(foreach level,$(LEVELS),targets-$(level) targets-broken-$(level)) \
