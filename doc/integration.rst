@@ -77,10 +77,9 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (control ring) are active low and asserted asynchronously, and each is released through a two-stage synchronizer in its own domain.
 They carry no input delay, and every path from either pin is bounded by one core period with no hold check.
 
-- Each reset must last at least four ``ring_clk`` cycles (200 ns) and four ``clk`` cycles, with both clocks running throughout.
+- Each reset must last at least four ``ring_clk`` cycles (200 ns) and four ``clk`` cycles, with both clocks running throughout. Outside a reset ``ring_clk`` may stop (Iguazu-TTD interface, Resets).
 - The order of release is free. A reset of one domain alone neither replays nor invents a transfer, so the two may be released in either order or together.
-- After ``rst_n`` rises, ``chK_in_ready`` goes high within four cycles, and channel words and ``epoch`` are taken from the first cycle in which it is high.
-- After ``ring_rst_n`` rises, a frame whose B0 arrives in the third ``ring_clk`` cycle is served.
+- After ``rst_n`` rises, channel words and ``epoch`` are taken from the first cycle in which ``chK_in_ready`` is high. The edge at which it rises and the first ring frame served after ``ring_rst_n`` rises are given in Iguazu-TTD interface (Channel inputs, Resets).
 - A core register access or a push over the ring must wait until RING_STATUS bit 0 reads 0, and is refused with err before that.
 - ``thru_out`` keeps flowing during a core reset.
 

@@ -40,7 +40,8 @@ Channel inputs
 
 The partition samples ``chK_in_data`` and ``chK_in_valid`` at every edge at which ``chK_in_ready`` was high during the cycle.
 There is no back-pressure: ``chK_in_ready`` is high in every cycle in which the core is out of reset, and a word presented with ``chK_in_valid`` low is written as zeros and sets the channel's underflow flag.
-``chK_in_ready`` falls in the cycle in which ``rst_n`` is asserted and rises within four cycles after ``rst_n`` is released.
+``chK_in_ready`` falls in the cycle in which ``rst_n`` is asserted.
+It rises at the third rising ``clk`` edge after ``rst_n`` rises, or at the fourth when the release falls within the recovery time of the reset synchronizer's first flop.
 No word is accepted while it is low.
 
 Beam output
@@ -108,6 +109,7 @@ The ring is a chain of slaves on ``ring_clk``.
 Every byte and frame bit that enters on ``ring_in_*`` leaves on ``ring_out_*`` exactly eight ``ring_clk`` cycles later, changed only as described here.
 
 A frame is eight bytes B0 to B7 with ``ring_in_frame`` high, following at least one cycle with ``ring_in_frame`` low.
+That cycle counts also when it falls within a ring reset, and a byte is a B0 only after such a cycle.
 A frame cut short is forwarded as it came, B0 included.
 If it ended before B6 arrived, no write or push is carried out; a read is sent once B2 has arrived, changes nothing, and keeps the slave busy until its response.
 A write or push cut after B6 is carried out, but no status byte returns.
@@ -132,7 +134,9 @@ The target forwards B1 and B2 unchanged, replaces B3 to B6 for a read (with the 
 
 A core read is sent to the core once B2 has arrived, and a write or push once B6 has.
 The response must reach the ring side in time to be placed into B3 (read) or B7 (write), which allows about six ``ring_clk`` cycles and is met with ``clk`` at its nominal frequency.
-If it is late, the frame gets err; the transfer stays outstanding until its response arrives, and frames in the meantime that need a transfer are refused.
+At nominal clocks a transfer is outstanding until the fourth ``ring_clk`` edge after the edge that takes its B2 (read) or B6 (write or push), so a frame that follows another after a single cycle with ``ring_in_frame`` low is served.
+If the response is late, the frame gets err.
+The transfer then stays outstanding until its response arrives, and frames in the meantime that need a transfer are refused.
 
 Registers
 ~~~~~~~~~
@@ -154,9 +158,11 @@ address  name         domain  access  content
 0x30+4c  PUSH c       core    W       segment bits 127:96; pushes {data, SEG_W2, SEG_W1, SEG_W0} to channel c's queue; reads 0
 =======  ===========  ======  ======  ================================================================================================
 
+Bits that the table does not name read 0 and ignore writes.
 Every other address is a core register that reads as zero and ignores writes.
-A write to a read-only register (ID, APPLIED, STATE, RING_STATUS) is answered with ack and changes nothing.
-A ring-domain register is carried out at once, without a transfer; a write to one is refused while a transfer is outstanding, because the staging registers are the push's held data.
+A write to a read-only register (ID, APPLIED, STATE, RING_STATUS) is answered with ack and changes nothing, except that a write to RING_STATUS, like every ring-domain write, is refused with err while a transfer is outstanding.
+A ring-domain register is read or written at once, without a transfer, and its writes are refused during a transfer because the staging registers are the push's held data.
+A RING_STATUS read returns the status as it stands at the ``ring_clk`` edge that puts the frame's B3 on ``ring_out_data``, eight cycles after B3 arrived.
 Reset values: core registers 0 except GAIN, so APPLIED reads 0 (gain included) until the first ``epoch``; the staging registers have no reset and hold arbitrary data until written.
 Queue occupancy counts complete segments in the top's queue, not the one held in the partition's next-segment register.
 
@@ -176,6 +182,7 @@ segment arriving in the clock its boundary needs it  not used; the boundary unde
 ARM with the next-segment register empty             ignored; state stays IDLE
 ARM and STOP of one channel in one write             STOP is carried out, ARM is ignored
 flag set by an event in the clock of its W1C write   the flag stays set
+ring frame cut by or running past a ring reset       ignored to its end; its bytes taken after the release are forwarded unchanged, those taken while the slave is in reset leave low
 ring access to a core register during core reset     refused with err; nothing changes
 push during core reset                               refused with err; nothing is written
 a transfer outstanding when the core enters reset    the frame waiting for it, if any, gets err; the core's state is reset anyway
@@ -206,6 +213,8 @@ reset             what it does alone
 
 Each reset must be held low for at least four ``ring_clk`` cycles (200 ns) and four ``clk`` cycles, with both clocks running.
 Shorter resets are not supported.
+Outside a reset ``ring_clk`` may stop, also within a frame, and the slave goes on where it stopped.
 No port accepts a transfer while the logic behind it is in reset: channel words need ``chK_in_ready``, ring frames are ignored during a ring reset, transfers are refused during a core reset, and ``epoch`` is ignored.
 For the ``clk`` ports the core counts as in reset until the first cycle in which ``chK_in_ready`` is high, so ``epoch`` is taken from that cycle on, like the channel words.
-The first access after a reset ends is served normally: a ring frame whose B0 arrives in the third ``ring_clk`` cycle after ``ring_rst_n`` rises, a channel word or ``epoch`` in the first cycle with ``chK_in_ready`` high, and a core transfer once RING_STATUS bit 0 reads 0.
+The ring slave takes its first byte at the third ``ring_clk`` edge after ``ring_rst_n`` rises, or at the fourth when the release falls within the recovery time of the synchronizer's first flop.
+The first access after a reset ends is served normally: a ring frame whose B0 arrives in the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises (taken at the fourth edge), a channel word or ``epoch`` in the first cycle with ``chK_in_ready`` high, and a core transfer once RING_STATUS bit 0 reads 0.

@@ -199,9 +199,11 @@ UNDERRUN    3      a boundary came with no next segment; D holds, pushes are dis
 - At the end of a segment the next segment, when the partition holds one, is loaded for the following word.
   Otherwise D keeps the value of the step after the last one, d1, d2 and d3 become zero, the underrun event is raised and the state becomes UNDERRUN.
 - STOP takes any state to IDLE: D keeps its last value, d1, d2 and d3 become zero, the next-segment register is emptied and the top flushes the channel's queue.
-- The word at which an ARM or a STOP changes the delay follows the command by a fixed number of clocks that the specification leaves to the implementation (at most 20).
+- An ARM or a STOP changes the delay from word n + 4, where cycle n holds the ``ring_clk`` edge that takes B6 of the CMD write, or from word n + 5 when that edge falls within the setup time of the request synchronizer's first flop.
   Software arms and stops a channel in mid-traffic only while its applied enable is 0, or before its first enable.
-- Events reach the FLAGS register a few clocks after the word they concern; the exact cycle is not specified.
+- An event of word m is set in FLAGS by cycle m + 6 at the latest and never before cycle m + 1.
+  For an underrun, m is the first word without a segment.
+  An underflow is there from cycle m + 3 and a jump from cycle m + 6.
 - In UNDERRUN a segment arriving at the partition is discarded.
   The top discards pushes to that channel until a STOP.
   After the STOP, software pushes new segments, arms the channel and starts it with the next epoch.
@@ -270,6 +272,7 @@ The queue holds 32 segments per channel in two ``RM_IHPSG13_2P_256x32_c2_bm_bist
 Row address {channel, slot, half} has 8 bits, and a segment is two rows (half 0 holds bits 63:0).
 Port A writes pushes and port B reads segments for the partitions.
 A push writes both rows in consecutive clocks, and the segment counts in the channel's occupancy only once both are written, so a read never meets a half-written segment.
+A push completes, and counts in the occupancy, within eight ``clk`` cycles after the ``ring_clk`` edge that takes its B6.
 A read and a write of one row in one cycle cannot occur: a channel's write slot is never a slot that holds an unread segment.
 
 A push to a channel whose queue holds 32 segments, or whose partition is in UNDERRUN, is discarded and leaves the queue unchanged.
@@ -279,7 +282,7 @@ Each partition holds one segment in its next-segment register.
 The top sends a segment over ``seg_data`` with a one-clock ``seg_valid`` pulse when the partition has room, and the partition returns a one-clock ``seg_ready`` pulse each time the register is emptied (at an arm, a boundary, a STOP, or a discard in UNDERRUN).
 The four channels share the read port in turn; the order is not specified, only the bound below.
 A segment is handed over within 16 clocks of its push completing or of the partition's register emptying, whichever is later.
-The partition decides a boundary some clocks ahead of the word, because the trajectory runs ahead of the read.
+The partition takes the segment for word w from its next-segment register at E(w + 2).
 A segment therefore plays without underrun when its push completes at least 64 clocks before the first word that uses it and its predecessor has at least 16 steps.
 
 Time base and applied registers
