@@ -19,7 +19,7 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
   - -0.013 ns of hold at fast inside `u_channel0`: one top buffer drives the clock pins of `u_channel0` and `u_channel1`, global routing took that net 2.8 mm round the partitions (run R24: 0.87 mm), and the derates on the 0.5 ns of wire after the last common pin, which the common-path credit does not return, cost the partition's internal hold 54 ps against its own sign-off's +0.041 ns.
 - Trial T6 (a further ECO round on run R25's top that sizes the reset tree again on the extraction) brings the reset recovery to +0.219 ns flat (+0.927 ns across the boundary); the hold miss stays. The ECO's reset sizing is committed for the next build. Trial T7 (run R25's top again from its clock tree with a buffer of its own at each partition's clock pin) failed global routing with congestion and was taken back, so the hold miss has no fix yet.
 - Fixed for run R25 and kept: the ECO's capacitance step reads the report's worst pins and buffers every driver at 98% of its limit or above (OpenSTA's violator list compares a capacitance slack with zero to within 1 fF, so trial T3's register at 300.57 fF against 300 fF was never buffered); the last repair on the global routes uses no buffer weaker than `sg13g2_buf_4` and no delay cell; the ECO rounds are maxima (five in the partition, three at the top) and end with the first round that changes nothing. Run R25's partition ended its rounds in the fifth, the top in the third.
-- `signoff/pending` is empty.
+- `signoff/pending` lists run R25's flat timing misses with their figures (`flat-timing`); it names no sign-off check.
 - The hand-off views were not written from run R25; the last ones are run R24's, and the released ones release 1.3's. Their Liberty views carry no power (the flow writes the partition's timing models without it, and the top's Liberty is characterized for timing alone).
 
 Run R24 recovers power against release 1.3 with the function, latency (18 cycles) and throughput (two beam samples a clock) unchanged.
