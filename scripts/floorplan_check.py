@@ -318,8 +318,9 @@ def first_stage(inst, root):
     return False
 
 
+# Hold repair puts delay cells on scan paths of a routed layout.
 def is_buffer(inst):
-    return re.fullmatch(r"sg13g2_buf_\d+", inst.getMaster().getName()) is not None
+    return re.fullmatch(r"sg13g2_(buf_\d+|dlygate\w+)", inst.getMaster().getName()) is not None
 
 
 def scan_loads(net):
