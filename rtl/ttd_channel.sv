@@ -200,7 +200,9 @@ module ttd_channel
   // HELD WORDS
 
   // Each bank's DOUT pins keep the word of its last read. Where a bank is not read, the tap that it
-  // gives must be that word, at the bank's current address and not written since the read.
+  // gives must be that word, at the bank's current address and not written since the read. The
+  // check waits for the reset, since from a random start the registers take it only at the first
+  // clock edge.
   logic [3:0][8:0] dout_address;  // address of the last read of each bank
   logic [3:0]      dout_written;  // that address written since
   logic [3:0]      bank_written;
@@ -209,7 +211,7 @@ module ttd_channel
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (enable && !read_enable[bank] && tap_valid[2'(bank - read_phase) + 1]) begin
+      if (rst_n && enable && !read_enable[bank] && tap_valid[2'(bank - read_phase) + 1]) begin
         assert (dout_address[bank] == read_address[bank] && !dout_written[bank]
                 && !(bank_written[bank] && write_word[9:1] == dout_address[bank]));
       end
