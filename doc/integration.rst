@@ -3,7 +3,7 @@ Chip integration
 
 The chip places ``iguazu_ttd`` as one hard block.
 It holds four hardened ``ttd_channel`` partitions (``u_channel0`` to ``u_channel3``, all R0, channel 0 in the west) in a row along the south edge, and above them a band with the top's own logic and the two queue SRAMs.
-The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R20, the build of release 1.3 from an empty build folder.
+The figures that a layout run changes stand in one table at the end (`Layout figures`_), with the values of run R26, the latest build of both levels from an empty build folder.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 The outline (``flow/common/outline.mk`` for the partition, ``flow/iguazu_ttd/config.mk`` for the top) gives a partition of 806.4 x 1,712.34 um and a band of 211.68 um.
 Four partitions and five gaps of 10.08 um (between them and at the west and east edges) give a width of 5 x 10.08 + 4 x 806.4 = 3,276.0 um.
 The south strip, a partition, the routing strip, the band and the north strip give a height of 22.68 + 1,712.34 + 30.24 + 211.68 + 18.9 = 1,995.84 um.
-The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of runs R17 to R20 (releases 1.2 and 1.3).
+The die is therefore 3,276.0 x 1,995.84 um (6.538 mm2, 1.64:1), the outline of runs R17 to R26 (releases 1.2 and 1.3 among them).
 Partitions 0 to 3 have their lower left corners at x = 10.08, 826.56, 1,643.04 and 2,459.52 um and y = 22.68 um, the routing strip (no rows) runs from y = 1,735.02 to 1,765.26 um and the band from 1,765.26 to 1,976.94 um.
 Each partition leaves its top 117.6 um (y = 1,617.42 to 1,735.02 um on the die) free of Metal5, and the top routes east-west nets there over the partitions; the partition's abstract leaves that strip open on Metal5.
 The top's wires there run over the partition's own Metal3 and Metal4 wiring, and neither level's extraction sees the coupling between them (Open items).
@@ -95,12 +95,12 @@ Only ``func`` and ``shift`` are timed.
 =====================  ======================================  ========  ==============  ============================================
 chains                 ports                                   clock     edge            length
 =====================  ======================================  ========  ==============  ============================================
-partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  417, 417, 417 and 415 flops (run R07)
-top, 4 core chains     bits 16 to 19                           clk       west            567, 567, 567 and 565 flops (run R20)       
-top, ring chain        bit 20                                  ring_clk  west            the ring domain (277 clock sinks, run R06)
+partition K, chain i   ``scan_in[4K+i]``, ``scan_out[4K+i]``   clk       south, under K  418, 418, 418 and 417 flops (run R26)
+top, 4 core chains     bits 16 to 19                           clk       west            567, 567, 567 and 565 flops (run R26)       
+top, ring chain        bit 20                                  ring_clk  west            278 flops, the ring domain (run R26)      
 =====================  ======================================  ========  ==============  ============================================
 
-A shift through every chain of both final netlists passed in simulation (runs R11, R15 to R20).
+A shift through every chain of both final netlists passed in simulation (runs R11, R15 to R20 and R26).
 Scan leaves every register in a state of the test, so functional operation after a scan test starts with a core reset, which also makes every ring bank read again before a held word is used.
 
 Supply
@@ -130,6 +130,7 @@ steady streaming (release 1.3)                 63.4 mW    297.6 mW   R21
 ring writes counted by state, added            4.9 mW     19.5 mW    R21
 sign-off's workload (power changes)            54.5 mW    261.5 mW   R24
 steady streaming (power changes)               54.7 mW    262.1 mW   R24
+sign-off's workload (run R26)                  54.7 mW    --         R26
 =============================================  =========  =========  =====
 
 The power tool counts the ring writes at half their rate (plan, Power), so a supply plan should add the last row.
@@ -152,36 +153,36 @@ Estimates
   The top's own slack, electrical and clock figures therefore estimate the paths through a partition, and the flat timing of both final netlists with their extraction is the measured figure.
 - The top's tree is balanced to the insertion delay of the partition's slow view less a 0.25 ns margin, measured on run R18's layout (0.40 ns from run R15's, 0.65 ns from run R08's), and the top repairs hold to 0.12 ns, since the partition's fast view reads hold into its input registers 0.066 ns better than flat timing.
 - The top's reset fan-out is sized so that no edge in it is slower than 0.3 ns at the slow corner at placement, since the partition's view gives the recovery at ``rst_n`` as one number taken at a sharp edge; the partition sizes its own fan-out from ``rst_n`` the same way (run R17).
-- The partition's timing views carry its input requirements without the SDC's 5% derates: at ``rst_n`` the slow view asks 3.457 ns, and the partition's own timing 3.795 ns with the derates and 3.463 ns without them (run R24's layout). A chip STA that reads the views sees the partitions' inputs that much easier than flat timing does; on run R24's layouts flat timing failed on the reset recovery into ``u_channel1`` (-0.396 ns), and the partition now takes ``rst_n`` at 3.5 ns after its clock where it took 2.5 ns (``runs/r24_release_1_4.rst``). The other input arcs were not compared.
-- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on the layouts of runs R19 and R20 the coupling moves the top's setup by -1 ps and its hold by -4 ps, and no slack of the partition (``runs/r20_release_1_3.rst``).
+- The partition's timing views carry its input requirements without the SDC's 5% derates: at ``rst_n`` the slow view asks 3.457 ns, and the partition's own timing 3.795 ns with the derates and 3.463 ns without them (run R24's layout). A chip STA that reads the views sees the partitions' inputs that much easier than flat timing does; on run R24's layouts flat timing failed on the reset recovery into ``u_channel1`` (-0.396 ns), and the partition now takes ``rst_n`` at 3.5 ns after its clock where it took 2.5 ns (``runs/r24_release_1_4.rst``); on run R26's layouts flat timing reads +2.283 ns there. The other input arcs were not compared.
+- The top's wires over a partition's corridor and the partition's wiring below them are extracted apart in each level's sign-off and in flat timing. The own check ``make corridor-coupling`` extracts each level again with the other's wiring there as grounded shapes: on run R26's layouts the coupling moves the top's hold by -1 ps and no other slack of either level (``runs/r26_ring_reset.rst``).
 - The top's drc and lvs read the partition as a black box judged by its own run, and the top's IR drop ends at the partition pins.
 
 Layout figures
 --------------
 
-Slow corner and ``func`` unless noted, from the run record (``runs/r20_release_1_3.rst``), for release 1.3 as judged with revision 0.1.4 of the standard-cell Liberty; release 1.2's figures (run R18, revision 0.1.3) are in its record.
+Slow corner and ``func`` unless noted, from the run record (``runs/r26_ring_reset.rst``), with revision 0.1.4 of the standard-cell Liberty; release 1.3's figures are in run R20's record and release 1.2's (revision 0.1.3) in run R18's.
 
 ==================================================================  ===========================================================  =====
 figure                                                              value                                                        run
 ==================================================================  ===========================================================  =====
-``clk`` pin to the top's registers (min / mean / max)               2.444 / 2.623 / 2.745 ns, skew 0.301 ns                      R20
-``clk`` pin to the queue SRAM clock pins                            1.712 ns, 0.911 ns ahead of the top's registers              R20
-``clk`` pin to the partitions' ``clk`` pins                         0.808 to 0.884 ns (mean of each partition's entry)           R20
-partition ``clk`` pin to its registers (min / mean / max)           1.406 / 1.898 / 2.249 ns, skew 0.844 ns                      R20
-partition ``clk`` pin to the ring SRAM clock pins                   1.132 ns, 0.766 ns ahead of the partition's registers        R20
-partition boundary registers against the top's at their ports       -0.087 to +0.055 ns                                          R20
-``ring_clk`` pin to its registers (min / mean / max)                1.272 / 1.351 / 1.750 ns                                     R20
-port-register skew, partition (at most 0.5 ns)                      0.464 ns                                                     R20
-clock-pin slew at typical (at most 150 ps)                          partition 71.0 ps, top 79.3 ps                               R20
-setup WNS, partition                                                +0.240 ns                                                    R20
-setup WNS, top on the partition's views                             +0.143 ns                                                    R20
-setup WNS, flat                                                     +0.143 ns; +0.731 ns across the boundary                     R20
-hold WNS, partition                                                 +0.033 ns fast                                               R20
-hold WNS, top on the partition's views                              +0.107 ns fast, +0.253 ns slow                               R20
-hold WNS, flat                                                      +0.238 ns slow, +0.027 ns fast; +0.075 ns across             R20
-setup WNS in ``shift``, flat                                        +14.463 ns slow, +20.845 ns fast                             R20
-static IR drop, partition (at most 1.5%)                            VDD 0.150%, VSS 0.145%                                       R20
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.263%, VSS 0.320%                                       R20
+``clk`` pin to the top's registers (min / mean / max)               2.467 / 2.631 / 2.733 ns, skew 0.266 ns                      R26
+``clk`` pin to the queue SRAM clock pins                            1.657 ns, 0.974 ns ahead of the top's registers              R26
+``clk`` pin to the partitions' ``clk`` pins                         0.717 to 0.788 ns (each partition's entry)                   R26
+partition ``clk`` pin to its registers (min / mean / max)           1.476 / 1.849 / 2.119 ns, skew 0.643 ns                      R26
+partition ``clk`` pin to the ring SRAM clock pins                   1.125 ns, 0.724 ns ahead of the partition's registers        R26
+partition boundary registers against the top's at their ports       +0.008 to +0.180 ns                                          R26
+``ring_clk`` pin to its registers (min / mean / max)                1.195 / 1.250 / 1.355 ns                                     R26
+port-register skew, partition (at most 0.5 ns)                      0.350 ns                                                     R26
+clock-pin slew at typical (at most 150 ps)                          partition 122.4 ps, top not read                        R26
+setup WNS, partition                                                +0.223 ns                                                    R26
+setup WNS, top on the partition's views                             +0.285 ns (sign-off's slack reports)                                                  R26
+setup WNS, flat                                                     +0.223 ns; +1.915 ns across the boundary                     R26
+hold WNS, partition                                                 +0.045 ns fast                                               R26
+hold WNS, top on the partition's views                              +0.117 ns fast, +0.260 ns slow                                                  R26
+hold WNS, flat                                                      +0.136 ns slow, +0.045 ns fast; +0.074 ns across             R26
+setup WNS in ``shift``, flat                                        +17.156 ns slow, +21.925 ns fast                             R26
+static IR drop, partition (at most 1.5%)                            VDD 0.139%, VSS 0.143%                                       R26
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.23%, VSS not computed                                                    R26
 ==================================================================  ===========================================================  =====
 
 Open items

@@ -11,7 +11,7 @@ It is split into four identical hardened partitions (``ttd_channel``, instances 
 The top holds the segment queue, the time base, the beam unit, the control-ring slave with the register file, the reset synchronizers and the two stages of the front-end's through bus.
 Ports, registers and every outcome seen at them are in ``doc/interface.rst``.
 This document fixes the data path, the arithmetic, the timing of every stage, the clocks and resets, and the floorplan, power and clock plans.
-It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3, built for release 1.4 in run R24 (commit d931c5d, ``runs/r24_release_1_4.rst``, after runs R21 to R23; both levels signed off, the flat timing of the partitions' reset recovery failing, so release 1.4 is not made), are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``) and the top's second ECO round (Power and layers). Run R25 (commit 8b3c614, ``runs/r25_release_1_4.rst``) built the partition's 3.5 ns reset budget, the last repair on the global routes without one-drive buffers and delay cells, the ECO's capacitance margin and ECO rounds that end with a round without change (Reset distribution, Power and layers); its partition signs off, its top fails flat timing on the reset tree and on the clock net to two partitions, the ECO's reset sizing follows from it (Reset distribution), and the clock nets to the partitions' pins are open (Clock plan). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
+It describes release 1.2 as run R18 built it (``runs/r18_release_1_2.rst``), on the outline of run R17 (``runs/r17_area_recovery.rst``): the partitions' Metal5 corridor, the 10.08 um gaps, the routing strip and the 56-row band (Floorplan), the partition's reset drive (Reset distribution), the register file's decode at capture and the top's antenna diodes at long nets (Power and layers). The changes after release 1.2, which take the block to the kit's standard-cell Liberty revision 0.1.4 and make release 1.3 (commit bc2622b, run R20, ``runs/r20_release_1_3.rst``), are described with their runs from run R19 on (``runs/r19_liberty_0_1_4.rst``): Standard-cell library, the register file's STOP and ARM registers (RTL freeze), the partition clock margin, the top's hold margin and the queue SRAM branch (Clock plan), the window's gates in the partition's north band (Floorplan) and the last electrical repair on the global routes (Power and layers). The power changes after release 1.3, built for release 1.4 in run R24 (commit d931c5d, ``runs/r24_release_1_4.rst``, after runs R21 to R23; both levels signed off, the flat timing of the partitions' reset recovery failing, so release 1.4 is not made), are in Ring read, Clock gating, Power and RTL freeze, with the clock fan-out and late-branch steps after the tree (Clock gating, ``runs/r22_power_build.rst``, ``runs/r23_power_rebuild.rst``) and the top's second ECO round (Power and layers). Run R25 (commit 8b3c614, ``runs/r25_release_1_4.rst``) built the partition's 3.5 ns reset budget, the last repair on the global routes without one-drive buffers and delay cells, the ECO's capacitance margin and ECO rounds that end with a round without change (Reset distribution, Power and layers); the ECO's reset sizing and the partition's clock port buffer follow from its flat timing (Reset distribution, Clock plan). Run R26 (commit 143a5eb, ``runs/r26_ring_reset.rst``) built both levels again with the ring slave's framing through a ring reset (RTL freeze). Release 1.1 (commit 1639acb, run R16) has the outline of runs R12 to R16; release 1.0 (commit 0456ef6, run R15) differs from it in the top's reset drive and partition clock margin.
 
 Conventions
 -----------
@@ -441,7 +441,9 @@ On run R18's layout, with revision 0.1.4, that margin left the boundary register
 The margin is now 0.25 ns: half the difference, 0.064 ns at the fast corner, is 0.15 ns at the slow one, where the chain's buffers take 0.094 ns against 0.041 ns.
 The partition's fast view also reads hold into its input registers 0.066 ns better than flat timing of the same layouts with the same library (run R18, revision 0.1.3: +0.080 against +0.014 ns from ``ch2_in_data[10]``), and the top's flow repairs hold against that view, so the top repairs to a hold margin of 0.12 ns, the partition to 0.05 ns.
 In run R19, with revision 0.1.4 at every stage, the chain kept all its buffers, the boundary registers sat -0.087 to +0.055 ns from the top's registers at their ports, and flat hold across the boundary read +0.075 ns at the fast corner (setup +0.731 ns at slow).
-In run R25 one top buffer drove the pins of ``u_channel0`` and ``u_channel1`` over a net that global routing took 2.8 mm round the partitions (run R24: 0.87 mm); the derates on its 0.5 ns of wire at fast after the last common pin cost the partition's internal hold 54 ps, and flat timing read -0.013 ns inside ``u_channel0``. A ``sg13g2_buf_16`` of its own at each partition's clock pin, in the band's first rows, was tried (trial T7) and taken back: that top failed global routing with congestion after the flow's repair at global routing, where run R25's same placement had routed (``runs/r25_release_1_4.rst``). The clock nets to the partitions' pins are open.
+The partition's clock port drives one ``sg13g2_buf_16``, placed just inside the port after the tree, which drives the loads that the port would drive (``flow/common/clock_port_buffer.tcl``).
+In the flat design the top's wire to each partition's clock pin then lies before the last common pin of every clock path inside the partition, and the common-path credit returns the derates on that wire however the top routes it.
+When the port drove two of the tree's buffers, one top buffer fed the pins of ``u_channel0`` and ``u_channel1`` over a 2.8 mm net, and the derates on its 0.5 ns of wire at fast cost 54 ps of the partition's internal hold in flat timing (run R25).
 The partitions' clock pins are not reached alike: in run R15 ``u_channel0`` and ``u_channel3`` got the clock about 0.15 ns after ``u_channel1`` and ``u_channel2``, at the ends of the tree's long wires; in run R18 the four were reached within 0.06 ns of each other (0.835 to 0.891 ns at slow), and every partition's boundary registers sat after the top's.
 
 Reset distribution
@@ -458,8 +460,9 @@ In run R24 flat timing failed on this reset: -0.396 ns of recovery into ``u_chan
 The partition's budget puts ``rst_n`` 2.5 ns after the clock at its reference register, and the top delivered it about 3.2 ns after to ``u_channel1``; the partition's view requires 0.34 ns less at ``rst_n`` than the partition's own timing does with the SDC's derates, so the top's sign-off did not show the shortfall.
 Inside the partition the last electrical repair on the global routes had split the reset's nets with one-drive buffers, after which only hold is repaired, and the path to the worst register took 5.16 ns (run R20: 1.63 ns).
 The partition's budget is now 3.5 ns, the arrival that flat timing measured on run R24's top with 0.3 ns to spare (``constraints/ttd_channel.sdc``), and the last repair on the global routes uses no buffer weaker than ``sg13g2_buf_4`` and no delay cell: in trial T5 its one split of the reset net behind the antenna diodes was a ``sg13g2_buf_1`` driving 145 fF at 0.92 ns of slew, and with the weak buffers alone barred it took a delay cell (``runs/r25_release_1_4.rst``).
-In run R25 the partition's worst recovery slack is +0.540 ns on the 3.5 ns budget, and flat timing of run R25's partition with run R24's top passes with +0.876 ns across the boundary at slow.
-Run R25's top then failed flat timing on its own reset tree by 0.222 ns: after routing a ``sg13g2_buf_1`` of it drove 266 fF with a 1.67 ns edge, since the reset drive sizes the tree on the placement estimate alone. Each ECO round now sizes the tree again on sign-off's extraction, with the same rule (``flow/common/eco.tcl``, RESET TREE); on run R25's top one such round sized 27 buffers and flat recovery came to +0.219 ns (trial T6).
+The reset drive sizes the tree on the placement estimate, and routing can leave a weak buffer of it on a long net (run R25: a ``sg13g2_buf_1`` on 266 fF with a 1.67 ns edge, -0.222 ns of flat recovery into ``u_channel1``).
+Each ECO round therefore sizes the tree again on sign-off's extraction, with the same rule (``flow/common/eco.tcl``, RESET TREE).
+In run R26 the top's first round sized 28 buffers (slowest edge 0.648 to 0.298 ns) and the second 6; the partition's worst recovery is +1.993 ns on its 3.5 ns budget, and flat timing reads +2.283 ns from the top's core reset into ``u_channel3``.
 
 ``ring_clk`` enters on the west edge and has its own small tree, which reaches the ring slave and the register file's ring side beside the queue macros' east end, about 1.5 mm from the pin; its paths have 25 ns budgets in a 50 ns period.
 
@@ -501,6 +504,11 @@ Writing each coefficient as one sum of shifted taps (commit fdd4a0a, proven equa
 The block's power was measured on release 1.3 (Power, below), and two changes follow from it (commit d2707b0).
 The ring banks are read only at new positions (Ring read), which halves the reads of a streaming channel, and the partition's next-segment register stands behind a clock gate of its own (Clock gating); the top's RTL is release 1.3's.
 Every output of every partition equals release 1.3's in every cycle of every testbench run (``make partition-compare``), the beam output is unchanged cycle for cycle, and the latency stays 18 clocks.
+
+The ring slave takes a byte as a B0 only after a cycle with ``ring_in_frame`` low, and sees that cycle through a ring reset with a flop that has no reset (commit 690cd07).
+Its ring reset leaves the input position at 8, so a frame that is on the line when the reset ends is taken as bytes beyond B7 and forwarded unchanged to its end.
+The held-read run's frames through a ring reset fail on the slave before this change, which took the first byte with the frame bit high after the release as a B0.
+Frames that start after the reset are served as before, and the ring chain of the top's scan gains the one flop.
 
 Floorplan
 ---------

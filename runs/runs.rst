@@ -108,4 +108,9 @@ R25    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 3     +0.20     0.00    
 R25    both         8, R25's layouts          flat timing     -0.22     -1.53      -0.013     --        --     own check fails: top reset tree (buf_1, 266 fF); hold in u_channel0 (clock detour)
 R25    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 4     +0.22     0.00       +0.103     --        --     trial T6: reset tree sized on the extraction; flat recovery +0.219, hold -0.013
 R25    iguazu_ttd   8, 3,276.0 x 1,995.84     global route    --        --         --         GRT-0116  --     trial T7: a buffer at each partition clock pin; congestion after the flow's repair
+R26    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.22     0.00       +0.045     0         0      empty build, 143a5eb; SIGNOFF PASS; 54.66 mW; port skew 0.350; clock port buffer
+R26    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 3     +0.29     0.00       +0.120     0         0      empty build, 143a5eb; ring slave mended; rounds end in the third
+R26    both         8, R26's layouts          flat timing     +0.22     0.00       +0.045     --        --     own check passes: +1.915 across the boundary, reset recovery +2.283
+R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        --        --         --         --        --     first start: gatesim fails 24 of 24 (partition RTL assertion before reset); stopped
+R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.29     --         +0.117     --        --     second start at 1030ec6: 23 passed, none failed; ir, lvs, drc and 6 more not ended
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

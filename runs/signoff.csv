@@ -20,15 +20,15 @@ ttd_channel,bench_beam_samples_per_clock,2
 ttd_channel,bench_latency_cycles,18
 ttd_channel,bench_steady_end_ns,46293
 ttd_channel,bench_steady_start_ns,18991
-ttd_channel,cell_area_um2,434393
+ttd_channel,cell_area_um2,434445
 ttd_channel,core_area_um2,1.37919e+06
 ttd_channel,die_area_um2,1.38083e+06
 ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,2
-ttd_channel,hold_slack_ns,0.041237
+ttd_channel,hold_slack_ns,0.045454
 ttd_channel,period_ns,8.695
-ttd_channel,power_mw,54.6079
-ttd_channel,setup_slack_ns,0.242796
+ttd_channel,power_mw,54.6615
+ttd_channel,setup_slack_ns,0.222689
 ttd_channel,synth_cells,31794
 ttd_channel,timed_endpoints,10616
-ttd_channel,wire_length_um,1.23259e+06
+ttd_channel,wire_length_um,1.23076e+06
