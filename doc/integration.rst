@@ -130,7 +130,7 @@ steady streaming (release 1.3)                 63.4 mW    297.6 mW   R21
 ring writes counted by state, added            4.9 mW     19.5 mW    R21
 sign-off's workload (power changes)            54.5 mW    261.5 mW   R24
 steady streaming (power changes)               54.7 mW    262.1 mW   R24
-sign-off's workload (run R26)                  54.7 mW    --         R26
+sign-off's workload (run R26)                  54.7 mW    261.7 mW   R26
 =============================================  =========  =========  =====
 
 The power tool counts the ring writes at half their rate (plan, Power), so a supply plan should add the last row.
@@ -173,16 +173,16 @@ partition ``clk`` pin to the ring SRAM clock pins                   1.125 ns, 0.
 partition boundary registers against the top's at their ports       +0.008 to +0.180 ns                                          R26
 ``ring_clk`` pin to its registers (min / mean / max)                1.195 / 1.250 / 1.355 ns                                     R26
 port-register skew, partition (at most 0.5 ns)                      0.350 ns                                                     R26
-clock-pin slew at typical (at most 150 ps)                          partition 122.4 ps, top not read                        R26
+clock-pin slew at typical (at most 150 ps)                          partition 122.4 ps, top 80.5 ps                              R26
 setup WNS, partition                                                +0.223 ns                                                    R26
-setup WNS, top on the partition's views                             +0.285 ns (sign-off's slack reports)                                                  R26
+setup WNS, top on the partition's views                             +0.285 ns                                                    R26
 setup WNS, flat                                                     +0.223 ns; +1.915 ns across the boundary                     R26
 hold WNS, partition                                                 +0.045 ns fast                                               R26
-hold WNS, top on the partition's views                              +0.117 ns fast, +0.260 ns slow                                                  R26
+hold WNS, top on the partition's views                              +0.116 ns fast, +0.260 ns slow                               R26
 hold WNS, flat                                                      +0.136 ns slow, +0.045 ns fast; +0.074 ns across             R26
 setup WNS in ``shift``, flat                                        +17.156 ns slow, +21.925 ns fast                             R26
 static IR drop, partition (at most 1.5%)                            VDD 0.139%, VSS 0.143%                                       R26
-static IR drop, top to the partition pins (at most 1.5%)            VDD 0.23%, VSS not computed                                                    R26
+static IR drop, top to the partition pins (at most 1.5%)            VDD 0.228%, VSS 0.273%                                       R26
 ==================================================================  ===========================================================  =====
 
 Open items

@@ -78,7 +78,7 @@ Built whole from 00:35 to 02:05 UTC (views written one corner a session), signed
 Top
 ---
 
-Built whole on the partition's views from 02:05 to 04:00 UTC, signed off from 04:00 UTC.
+Built whole on the partition's views from 02:05 to 04:00 UTC, signed off from 04:00 to 07:00 UTC (two starts).
 
 .. code-block:: text
 
@@ -98,17 +98,23 @@ Built whole on the partition's views from 02:05 to 04:00 UTC, signed off from 04
 The top's sign-off (``signoff run signoff/iguazu_ttd.toml -j 8 --record``) ran twice on the same layouts:
 
 - The first start, from ``make signoff`` at commit 143a5eb (04:00 UTC), had passed 22 checks by 04:24 UTC and failed gatesim, 0 of 24 items. Every run from the random start with seed 1 stopped at 5 ns on the partition RTL's held-word assertion (``rtl/ttd_channel.sv``, HELD WORDS) in ``u_channel0``, before any reset had acted: from a random start the partition's registers take the reset only at the first clock edge, as a level. The other three starts of each run passed. The assertion now waits for ``rst_n`` (commit 1030ec6); gatesim alone on run R26's netlists with that change passed 24 of 24 items in a scratch copy (04:26 to 04:27 UTC), and the first start was stopped at 04:35 UTC.
-- The second start, at commit 1030ec6 from 04:35 UTC, had passed 23 checks and failed none when this record was written at 06:45 UTC: lock, design, size, bench, structure, equiv, crossings, antenna, placement, coverage, grid, parasitics, electrical, corners, slack, clocks, exceptions, constrained, sdc, macros, gatesim (24 of 24), rtl and power. ir, lvs, drc, routing, mutants, faults, goals, levels and record had not ended. From 05:00 UTC its process (48 GB resident, 23 GB of swap in use) ran one thread in KLayout's polygon merge (``db::AsIfFlatRegion::merge_polygons_to``, read with gdb), with the top's VDD drop computed and its VSS drop not begun. It wrote no report, so the top has no verdict and no figures in ``runs/signoff.csv`` from run R26, and the session's stop ends it.
-
-From the reports of the checks that passed (``build/signoff/iguazu_ttd/timing``) and the IR step's log:
+- The second start, at commit 1030ec6, ran from 04:35 to 07:00 UTC. From 05:00 to about 06:55 UTC its process (48 GB resident, 23 GB of swap in use) ran one thread in KLayout's polygon merge (``db::AsIfFlatRegion::merge_polygons_to``, read with gdb) before routing, ir, mutants, lvs and drc ended within minutes of each other.
 
 .. code-block:: text
 
-   setup   func  slow +0.285 ns, typical +2.659 ns, fast +3.057 ns (worst listed path, on the partition's views)
-   hold    func  slow +0.260 ns, typical +0.193 ns, fast +0.117 ns
-   slew    u_queue/u_queue_sram_high/u_macro/A_DIN[24] 0.581 ns (at most 0.595)
-   load    u_ring/ring_out_data[1]/Q 287.2 fF (at most 300); fan-out 8 (at most 8)
-   ir      VDD 0.23% (2.73 mV worst), total power read 0.262 W; VSS not computed
+   SIGNOFF FAIL iguazu_ttd (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, record
+   (17 figures written to runs/signoff.csv)
+   levels    ttd_channel: build/signoff/ttd_channel/report.json says PASS, but changed since: rtl/ttd_channel.sv
+   setup     func slow +0.285 ns on the partition's views; hold fast +0.116, typical +0.193, slow +0.260 ns
+   electrical  worst slew u_queue/u_queue_sram_high/u_macro/A_DIN[24] 0.581 ns (at most 0.595), worst load
+             u_ring/ring_out_data[1]/Q 287.2 fF (at most 300), fan-out 8 (at most 8)
+   clocks    clock slew 80.5 ps at typical; port-register skew 0.043 ns (clk), 0.098 ns (ring_clk)
+   ir        VDD 0.228%, VSS 0.273% (at most 1.5%)
+   drc       590 KLayout rules, no marker; lvs, routing and antenna pass
+   gatesim   24 of 24; faults 7 of 7; goals: die 6,538,400 um2 (at most 6.6 mm2), latency 18, 2 samples a clock
+   power     261.67 mW (run R20: 297.28 mW, -12.0%)
+
+``levels`` fails because the partition's sign-off ran at 143a5eb, before commit 1030ec6 changed ``rtl/ttd_channel.sv``; its function checks at 1030ec6 pass, its layout checks were not run again, and the miss stands in ``signoff/pending``.
 
 Flat timing and the other own checks
 ------------------------------------
@@ -141,7 +147,7 @@ The top's net to ``u_channel0``'s clock pin is still the longest (clock entry 0.
    clock-report-iguazu_ttd, -broken  PASS; queue SRAMs 0.974 ns ahead               04:16 to 04:23
    scan-shift, four-state (top)      PASS, twins fail                               04:23 to 04:31
    corridor-coupling, -broken        PASS (top hold -1 ps, no other change); twin fails  04:59 to 05:22
-   targets-iguazu_ttd, -broken       not run: they read the top's sign-off report
+   targets-iguazu_ttd, -broken       PASS (50.5% of the rows, drop sums 0.367% and 0.416%); twin fails  07:02
 
 The first corridor-coupling run (04:31 UTC) overlapped the top's second sign-off start, which empties its folder and had written the extraction again by 04:38 UTC, so it ran once more afterwards; both runs read the same figures.
 
@@ -149,5 +155,6 @@ Not run
 -------
 
 - ``make signoff``'s own loop: stopped with the top's first sign-off start at 04:35 UTC; its own checks ran by hand (above), so ``build/signoff_logs/summary.txt`` lists only the partition's views, its sign-off and the top's build.
+- The partition's whole sign-off again at commit 1030ec6, which the top's ``levels`` needs.
 - The partition's whole sign-off at commit 1030ec6: only its function checks ran there (lock, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, own ``--out``, all passing); its layout checks stand from the run at 143a5eb, whose netlist, layout and extraction are the same.
 - Release runs of either level, the steady-workload power runs and ``make handoff-views``.

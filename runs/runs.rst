@@ -112,5 +112,5 @@ R26    ttd_channel  8, 806.4 x 1,712.34       sign-off        +0.22     0.00    
 R26    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 3     +0.29     0.00       +0.120     0         0      empty build, 143a5eb; ring slave mended; rounds end in the third
 R26    both         8, R26's layouts          flat timing     +0.22     0.00       +0.045     --        --     own check passes: +1.915 across the boundary, reset recovery +2.283
 R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        --        --         --         --        --     first start: gatesim fails 24 of 24 (partition RTL assertion before reset); stopped
-R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.29     --         +0.117     --        --     second start at 1030ec6: 23 passed, none failed; ir, lvs, drc and 6 more not ended
+R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.28     0.00       +0.116     --        --     second start at 1030ec6: FAIL, 30 passed, levels failed (partition run predates the RTL guard); 261.67 mW
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -13,9 +13,9 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
 Run R26 built commit 143a5eb from an empty build folder with `make signoff` (`runs/r26_ring_reset.rst`). Its top carries the ring slave's repair: a byte is a B0 only after a cycle with `ring_in_frame` low, seen through a ring reset, so a frame that is on the line when a ring reset ends is forwarded unchanged to its end. The top's sign-off was run again at commit 1030ec6, which makes the partition RTL's held-word assertion wait for the reset (it fired in a gate-level run from a random start before any reset had acted). The assertion is not synthesized, so run R26's layouts are those of both commits, but a new build from an empty folder runs both levels again, since the flow's stamps follow the RTL's content.
 
 - `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.223 ns, hold +0.045 ns at fast, recovery +1.993 ns on the 3.5 ns reset budget, port-register skew 0.350 ns, 54.661 mW).
-- `iguazu_ttd`: not signed off from run R26. Its second sign-off start, at commit 1030ec6 on run R26's layouts from 04:35 UTC, had passed 23 checks and failed none by 06:45 UTC (among them slack, electrical, clocks, crossings, gatesim and power); ir, lvs, drc, routing, mutants, faults, goals, levels and record had not ended, its process having spent over 100 minutes in KLayout's polygon merge, and it wrote no report. Its first start, at commit 143a5eb, had failed gatesim alone (24 of 24 items: the partition RTL's assertion before reset) when it was stopped.
-- Own checks: every one that ran passes and every twin fails (flat timing, the corridor coupling, the top's floorplan check on its final layout, the clock reports, the scan shift and four-state simulations, the partition's target checks and the partition comparison). The top's target checks read its sign-off report and did not run. They ran by hand beside the top's second sign-off start, one at a time with the `Makefile`'s targets, so `make signoff`'s summary lists only the builds and the partition's sign-off. Flat timing of both final netlists: setup +0.223 ns, hold +0.045 ns at fast (the partition's own figure), +1.915 ns of setup and +0.074 ns of hold across the partition boundary, reset recovery into the partitions +2.283 ns.
-- `signoff/pending`: empty. Flat timing passes, and the top's sign-off has no verdict whose misses it could list.
+- `iguazu_ttd`: `SIGNOFF FAIL iguazu_ttd: 30 passed; failed: levels` (second start, at commit 1030ec6 on run R26's layouts, 04:35 to 07:00 UTC). `levels` fails alone: the partition's sign-off report predates commit 1030ec6, which changed `rtl/ttd_channel.sv` (the assertion guard), so the top does not take it as the partition's run on the present files; the partition's function checks at 1030ec6 pass (own `--out`), its layout checks were not run again. Every other check passes: setup +0.285 ns, hold +0.116 ns at fast, lvs, drc (590 rules), routing, antenna, ir (VDD 0.228%, VSS 0.273%), gatesim (24 of 24), mutants, faults (7 of 7) and goals (6.538 mm2), 261.67 mW. The first start, at 143a5eb, had failed gatesim alone (24 of 24 items, the partition RTL's assertion before reset) when it was stopped.
+- Own checks: every one passes and every twin fails (flat timing, the corridor coupling, the top's floorplan check on its final layout, the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison). They ran by hand beside the top's second sign-off start, one at a time with the `Makefile`'s targets, so `make signoff`'s summary lists only the builds and the partition's sign-off; the top's target checks, which read its sign-off report, ran after it. Flat timing of both final netlists: setup +0.223 ns, hold +0.045 ns at fast (the partition's own figure), +1.915 ns of setup and +0.074 ns of hold across the partition boundary, reset recovery into the partitions +2.283 ns.
+- `signoff/pending` lists the top's `levels` miss with its cause; flat timing passes.
 - No release run was made from run R26, and the hand-off views were not written from it.
 
 Release 1.3 (commit bc2622b, tag `release-1.3`, run R20, `runs/r20_release_1_3.rst`) is the latest release. Its ring slave reads a later byte of a frame that is on the line when a ring reset ends as a B0, which run R26's build mends. Run R26 also carries the power recovery built in runs R24 and R25, with every partition output equal to release 1.3's in every cycle of every testbench run (`make partition-compare`); release 1.4 for it is deferred. Earlier releases: 1.2 (commit 762dd9e, run R18, revision 0.1.3 of the cell Liberty), 1.1 (commit 1639acb, run R16, the top open on die area) and 1.0 (commit 0456ef6, run R15).
@@ -26,10 +26,10 @@ The table gives run R26's figures; power is compared with release 1.3 (run R20).
 
 | target | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition +0.223 ns; top +0.285 ns on the partition's views (the worst path in the slack check's reports; no report was written); flat across the hierarchy +0.223 ns (+1.915 ns on paths across the partition boundary, reset recovery into `u_channel3` +2.283 ns) | R26 |
-| hold at every corner, 50 ps uncertainty | partition +0.045 ns (fast), +0.079 ns (typical), +0.137 ns (slow); top +0.117 ns (fast), +0.193 ns (typical), +0.260 ns (slow) from the same reports; flat +0.136 ns at slow, +0.045 ns at fast (+0.074 ns across the boundary) | R26 |
-| slew, capacitance, fan-out, port buffers | pass at both levels: partition worst SRAM input 0.589 ns against 0.595, worst load 287.8 fF, fan-out 8 of 8; top worst SRAM input 0.581 ns against 0.595, worst load 287.2 fF, fan-out 8 of 8 (the electrical check's reports) | R26 |
-| clock slew 150 ps at typical, port-register skew 0.5 ns | partition 122.4 ps, 0.350 ns at slow; top sign-off `clocks` passes (its figures were not read, since no report was written); the flat clock report's top registers span 0.266 ns at slow | R26 |
+| core clock 115 MHz at slow, 1.08 V, 125 C (8.695 ns) | partition +0.223 ns; top +0.285 ns on the partition's views; flat across the hierarchy +0.223 ns (+1.915 ns on paths across the partition boundary, reset recovery into `u_channel3` +2.283 ns) | R26 |
+| hold at every corner, 50 ps uncertainty | partition +0.045 ns (fast), +0.079 ns (typical), +0.137 ns (slow); top +0.116 ns (fast), +0.193 ns (typical), +0.260 ns (slow); flat +0.136 ns at slow, +0.045 ns at fast (+0.074 ns across the boundary) | R26 |
+| slew, capacitance, fan-out, port buffers | pass at both levels: partition worst SRAM input 0.589 ns against 0.595, worst load 287.8 fF, fan-out 8 of 8; top worst SRAM input 0.581 ns against 0.595, worst load 287.2 fF, fan-out 8 of 8 | R26 |
+| clock slew 150 ps at typical, port-register skew 0.5 ns | partition 122.4 ps, 0.350 ns at slow; top 80.5 ps, 0.043 ns at slow | R26 |
 | SRAM clock about 0.8 ns ahead of the registers (review R9) | measured at slow on the flat design (`make clock-report-iguazu_ttd`): ring SRAMs 0.722 to 0.724 ns ahead of their partitions' registers (mean), queue SRAMs 0.974 ns ahead of the top's (Open) | R26 |
 | partitions' boundary registers balanced with the top's registers at their ports | +0.008 to +0.180 ns after the top's registers at their ports at slow (mean; `u_channel0` the latest); flat hold across the boundary +0.074 ns at fast | R26 |
 | control ring on its own 20 MHz clock | toggle handshakes; testbench passes with clk and ring_clk asynchronous; sign-off `crossings` passes at both levels | R26 |
@@ -37,13 +37,13 @@ The table gives run R26's figures; power is compared with release 1.3 (run R20).
 | port budgets (3.5, 4.3, 3.9, 3.5, 25 ns) | sign-off `sdc` and `constrained` pass at both levels | R26 |
 | edges: channel inputs south, beam output north, through bus west in and east out, control ring and epoch west | all 684 signal ports of the top's final layout on their edge (`make check-floorplan-final-iguazu_ttd`; its twin fails with `beam_out_valid` moved to the south edge) | R26 |
 | outline about 1.6:1 | 3,276.0 x 1,995.84 um (1.641:1) | R26 |
-| die area: partition at most 1,395,000 um2, top at most 6.6 mm2 | partition 1,380,831 um2; top 6.538 mm2 by its outline (sign-off `goals` had not ended) | R26 |
-| utilization 52% partition, 50% top's own logic | partition 51.6% of its rows by the synthesized logic; top 50.6% of its rows by the synthesized logic (61.8% with the buffers, tree cells and diodes the flow added; floorplan check on the final layout) | R26 |
+| die area: partition at most 1,395,000 um2, top at most 6.6 mm2 | partition 1,380,831 um2; top 6.538 mm2 (sign-off `goals`: passes) | R26 |
+| utilization 52% partition, 50% top's own logic | partition 51.6% of its rows by the synthesized logic; top 50.5% of its rows by the synthesized logic (61.8% with the buffers, tree cells and diodes the flow added, by the floorplan check on the final layout) | R26 |
 | channels between partitions at most 30 um | 10.08 um, no rows or cells, no top wire below the partitions' corridor (`make check-floorplan-final-iguazu_ttd`) | R26 |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | partition: no wire above Metal5, none on Metal5 in its corridor, no fill above Metal5 (`make targets-ttd_channel`); top: no signal wire above TopMetal1 and no supply shape on TopMetal2 (`make check-floorplan-final-iguazu_ttd`); the top's fill check (`make targets-iguazu_ttd`) reads its sign-off report and did not run | R26 |
-| static IR drop 3% (1.5% + 1.5%) | partition VDD 0.139%, VSS 0.143%; top VDD 0.23% from the IR step's log, ideal supplies at the TopMetal1 pins, so the VDD sum is 0.37%; the top's VSS drop was not computed before the stop | R26 |
-| DRC, LVS, antennas | partition: drc (862 rules), lvs, routing and antenna pass; top: antenna passes; drc, lvs and routing had not ended (the partition's inputs are not judged for antennas: its abstract has no antenna values) | R26 |
-| power at typical, sign-off's workload (aim: 10% less than release 1.3) | partition 63.33 -> 54.66 mW (-13.7%); block 297.28 -> about 262 mW (-11.9%), the total that the top's IR step read; the top's power report was not written | R20 -> R26 |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | partition: no wire above Metal5, none on Metal5 in its corridor, no fill above Metal5 (`make targets-ttd_channel`); top: no signal wire above TopMetal1 and no supply shape on TopMetal2 (`make check-floorplan-final-iguazu_ttd`), no fill above TopMetal1 (`make targets-iguazu_ttd`) | R26 |
+| static IR drop 3% (1.5% + 1.5%) | partition VDD 0.139%, VSS 0.143%; top VDD 0.228%, VSS 0.273%, ideal supplies at the TopMetal1 pins; sums 0.367% and 0.416% | R26 |
+| DRC, LVS, antennas | partition: drc (862 rules), lvs, routing and antenna pass; top: drc (590 rules), lvs, routing and antenna pass (the partition's inputs are not judged for antennas: its abstract has no antenna values) | R26 |
+| power at typical, sign-off's workload (aim: 10% less than release 1.3) | partition 63.33 -> 54.66 mW (-13.7%); block 297.28 -> 261.67 mW (-12.0%) | R20 -> R26 |
 | latency at most 20 cycles, equal to the model's | 18 measured (`bench_latency_cycles`, judged by sign-off's goal), model 18 | R26 |
 | throughput two beam samples per clock | 2.0 | R26 |
 | about 18,000 cells per partition, 12,000 top | 25,270 logic cells per partition at `FRAC_BITS` 8 (the nearest of 8 to 12); 12,994 at the top | R01 |
@@ -52,7 +52,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- The top has no sign-off verdict from run R26 (Status). The next build must run from an empty build folder, since commit 1030ec6 changed the RTL, and the top's whole sign-off must end there; the top's target checks and `make signoff`'s own loop follow it.
+- The top's sign-off of run R26 fails `levels` alone (Status). The next build runs from an empty build folder, since commit 1030ec6 changed the RTL, and both levels' whole sign-off must pass there; `make signoff`'s own loop then runs after it.
 - The partition's timing view gives the top its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (run R24), so only flat timing judges the reset paths into the partitions (run R26: +2.283 ns into `u_channel3`); the view's other input arcs were not compared with the partition's own timing.
 - The top's flow result before its ECO rounds breaks the electrical limits (run R26: 6 pins up to 0.33 pF against 0.30 pF; run R20: 24 pins over the slew limit, 11 over the capacitance limit); the first ECO round meets them. The long-net diodes are legalized away from their gates where the band is full, and the flow's repair counts each diode as a load against the fan-out limit, which sign-off does not; five trials at global routing in run R20 did not bring the flow's result within the limits (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in run R26 (runs R19 and R20: nine); the first ECO round's two repair rounds cleared them.
