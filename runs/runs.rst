@@ -113,4 +113,6 @@ R26    iguazu_ttd   8, 3,276.0 x 1,995.84     ECO round 3     +0.29     0.00    
 R26    both         8, R26's layouts          flat timing     +0.22     0.00       +0.045     --        --     own check passes: +1.915 across the boundary, reset recovery +2.283
 R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        --        --         --         --        --     first start: gatesim fails 24 of 24 (partition RTL assertion before reset); stopped
 R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.28     0.00       +0.116     --        --     second start at 1030ec6: FAIL, 30 passed, levels failed (partition run predates the RTL guard); 261.67 mW
+R27    ttd_channel  8, R26's layout             sign-off        +0.22     0.00       +0.045     0         0      at 066b312 on R26's build; SIGNOFF PASS, 30 passed; figures = R26
+R27    iguazu_ttd   8, R26's layout             sign-off        +0.28     0.00       +0.116     0         0      at 066b312 on R26's build; SIGNOFF PASS, 31 passed (second run; first: stale pending row)
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

@@ -10,19 +10,19 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
 
 ## Status
 
-Run R26 built commit 143a5eb from an empty build folder with `make signoff` (`runs/r26_ring_reset.rst`). Its top carries the ring slave's repair: a byte is a B0 only after a cycle with `ring_in_frame` low, seen through a ring reset, so a frame that is on the line when a ring reset ends is forwarded unchanged to its end. The top's sign-off was run again at commit 1030ec6, which makes the partition RTL's held-word assertion wait for the reset (it fired in a gate-level run from a random start before any reset had acted). The assertion is not synthesized, so run R26's layouts are those of both commits, but a new build from an empty folder runs both levels again, since the flow's stamps follow the RTL's content.
+Run R27 (`runs/r27_signoff_at_head.rst`) signed off run R26's layouts at the present RTL: both levels' whole `signoff run` at commit 066b312, on the build that run R26 made from an empty build folder at commit 143a5eb with `make signoff` (`runs/r26_ring_reset.rst`). Run R26's top carries the ring slave's repair: a byte is a B0 only after a cycle with `ring_in_frame` low, seen through a ring reset. The RTL differs from 143a5eb only in the partition's held-word assertion, which waits for the reset and is not synthesized. Synthesis of 143a5eb repeats run R26's netlists byte for byte; at the present RTL the top's netlist is the same, and the partition's has the same 31,794 cells but for two buffers of another size and 623 instances under other names. A build from an empty folder at the present commit therefore lays both levels out again, and that build has not been made or signed off.
 
 - `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.223 ns, hold +0.045 ns at fast, recovery +1.993 ns on the 3.5 ns reset budget, port-register skew 0.350 ns, 54.661 mW).
-- `iguazu_ttd`: `SIGNOFF FAIL iguazu_ttd: 30 passed; failed: levels` (second start, at commit 1030ec6 on run R26's layouts, 04:35 to 07:00 UTC). `levels` fails alone: the partition's sign-off report predates commit 1030ec6, which changed `rtl/ttd_channel.sv` (the assertion guard), so the top does not take it as the partition's run on the present files; the partition's function checks at 1030ec6 pass (own `--out`), its layout checks were not run again. Every other check passes: setup +0.285 ns, hold +0.116 ns at fast, lvs, drc (590 rules), routing, antenna, ir (VDD 0.228%, VSS 0.273%), gatesim (24 of 24), mutants, faults (7 of 7) and goals (6.538 mm2), 261.67 mW. The first start, at 143a5eb, had failed gatesim alone (24 of 24 items, the partition RTL's assertion before reset) when it was stopped.
-- Own checks: every one passes and every twin fails (flat timing, the corridor coupling, the top's floorplan check on its final layout, the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison). They ran by hand beside the top's second sign-off start, one at a time with the `Makefile`'s targets, so `make signoff`'s summary lists only the builds and the partition's sign-off; the top's target checks, which read its sign-off report, ran after it. Flat timing of both final netlists: setup +0.223 ns, hold +0.045 ns at fast (the partition's own figure), +1.915 ns of setup and +0.074 ns of hold across the partition boundary, reset recovery into the partitions +2.283 ns.
-- `signoff/pending` lists the top's `levels` miss with its cause; flat timing passes.
-- No release run was made from run R26, and the hand-off views were not written from it.
+- `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.285 ns, hold +0.116 ns at fast, lvs, drc (590 rules), routing, antenna, ir (VDD 0.228%, VSS 0.273%), gatesim 24 of 24, mutants, faults 7 of 7, goals, levels, 261.67 mW).
+- Own checks: every one passes and every twin fails (flat timing, the corridor coupling, the top's floorplan check on its final layout, the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison). They ran by hand, one at a time with the `Makefile`'s targets, beside the top's sign-off; the top's target checks read the report of the top's first run at 066b312, which differed from the passing one only in `levels`. Flat timing of both final netlists: setup +0.223 ns, hold +0.045 ns at fast (the partition's own figure), +1.915 ns of setup and +0.074 ns of hold across the partition boundary, reset recovery into the partitions +2.283 ns.
+- `signoff/pending` is empty.
+- `make handoff-views` wrote every view of both levels from run R26's layouts in run R27. No release run was made.
 
 Release 1.3 (commit bc2622b, tag `release-1.3`, run R20, `runs/r20_release_1_3.rst`) is the latest release. Its ring slave reads a later byte of a frame that is on the line when a ring reset ends as a B0, which run R26's build mends. Run R26 also carries the power recovery built in runs R24 and R25, with every partition output equal to release 1.3's in every cycle of every testbench run (`make partition-compare`); release 1.4 for it is deferred. Earlier releases: 1.2 (commit 762dd9e, run R18, revision 0.1.3 of the cell Liberty), 1.1 (commit 1639acb, run R16, the top open on die area) and 1.0 (commit 0456ef6, run R15).
 
 The power tool counts the ring writes at half their rate (their enable pins are one net, which it takes as two independent ones), 4.9 mW a partition and 19.5 mW for the block; `scripts/power_breakdown.py` prints the figure counted by state beside it, and `doc/integration.rst` gives the block's power for chip integration.
 
-The table gives run R26's figures; power is compared with release 1.3 (run R20).
+The table gives run R26's figures, which run R27's sign-off of the same layouts read again; power is compared with release 1.3 (run R20).
 
 | target | measured | run |
 |---|---|---|
@@ -52,7 +52,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- The top's sign-off of run R26 fails `levels` alone (Status). The next build runs from an empty build folder, since commit 1030ec6 changed the RTL, and both levels' whole sign-off must pass there; `make signoff`'s own loop then runs after it.
+- The signed-off layouts are run R26's, built at commit 143a5eb; a build of the present commit from an empty folder lays the partition out from a slightly different netlist (Status) and has not been signed off.
 - The partition's timing view gives the top its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (run R24), so only flat timing judges the reset paths into the partitions (run R26: +2.283 ns into `u_channel3`); the view's other input arcs were not compared with the partition's own timing.
 - The top's flow result before its ECO rounds breaks the electrical limits (run R26: 6 pins up to 0.33 pF against 0.30 pF; run R20: 24 pins over the slew limit, 11 over the capacitance limit); the first ECO round meets them. The long-net diodes are legalized away from their gates where the band is full, and the flow's repair counts each diode as a load against the fan-out limit, which sign-off does not; five trials at global routing in run R20 did not bring the flow's result within the limits (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in run R26 (runs R19 and R20: nine); the first ECO round's two repair rounds cleared them.
@@ -63,7 +63,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 - The queue SRAMs take the clock 0.974 ns ahead of the top's registers at slow in run R26 (plan about 0.8 ns; runs R17 to R20 read 0.886 to 1.050 ns).
 - The utilization targets count every row: the partition's figure includes the rows under its side-strip blockages and the top's the south strip's port-buffer rows (review rows F1, F2, G1, G2).
 - In gate-level runs from random starts the outputs in the power-on reset are judged only from the first clock edge in reset on (`doc/verification.rst`).
-- Four mutants survive that no test within the specification can catch; `doc/verification.rst` gives the reasons.
+- Four mutants survive in run R27's draws that no test within the specification can catch, one of them an equivalent mutant that sign-off's bounded proof left undecided; `doc/verification.rst` gives the reasons.
 - The locked cell counts (36,000 per partition) are about twice the requirements' estimate of 18,000; the design at `FRAC_BITS` 8 has 25,270 logic cells per partition.
 
 ## Using it
@@ -71,12 +71,12 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 - `make ci` (also `make test`) is the test command: the model's tests, the cases check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its early sign-off and the floorplan check (and that check seen to fail on a turned macro), and the top's synthesized netlist with its early sign-off.
-- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the top's floorplan check on its final layout (pin edges, macro orientation, channels, layers and scan chains; its twin moves `beam_out_valid` to the south edge), the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18, R20, R24 and R25 ran plain `make signoff` and the release runs after it (run R25 only the partition's), and run R26 plain `make signoff` alone. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
+- `make signoff` builds both levels, runs `signoff run` on each (the partition's beside the top's build) and then the project's own checks, each with the twin that must fail on a bad input: flat timing, the corridor coupling, the top's floorplan check on its final layout (pin edges, macro orientation, channels, layers and scan chains; its twin moves `beam_out_valid` to the south edge), the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison. Its summary is `build/signoff_logs/summary.txt`. Its runs record their figures in `runs/signoff.csv` (`SIGNOFF_FLAGS`, by default `--record`); `SIGNOFF_FLAGS_LEVEL` adds flags for one level, so run R15 ran `make signoff SIGNOFF_FLAGS= SIGNOFF_FLAGS_ttd_channel=--record SIGNOFF_FLAGS_iguazu_ttd=--release`; runs R16, R18, R20, R24 and R25 ran plain `make signoff` and the release runs after it (run R25 only the partition's), run R26 plain `make signoff` alone, and run R27 each level's `signoff run` by hand on run R26's build. A release run (`signoff run signoff/LEVEL.toml --release`) compares its figures with the recorded ones, and nothing may be open.
 - The top's `signoff run` needs more memory than 48 GiB: its process holds about 60 GB from its lvs step on (runs R08, R11 and R12), and its drc flattens the partitions unless the partition's own run has judged the same GDS, which outgrew memory and swap in run R10. `make signoff-iguazu_ttd` fails at once unless memory and swap together reach 96 GB, so add swap files first (`fallocate`, `mkswap`, `swapon`). Its faults check copies the project with its build once for each fault, about 5 GB each, so keep about 40 GB of disk free as well.
 - `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL` build a level to that stage; the finish includes the ECO rounds on the routed database (`flow/common/eco.tcl`, `ECO_ROUNDS_LEVEL`: at most five in the partition and three at the top, ending with the first round that changes nothing; a changed ECO starts its rounds again from the flow's fill of the routed database). `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan targets, and `make check-floorplan-final-iguazu_ttd` the top's final layout.
 - `make picture` draws `doc/layout.png` from both levels' final databases.
 - `make partition-compare` runs every testbench run with each partition built from the working tree's RTL and from release 1.3's and fails on the first cycle in which an output differs (in CI and among the own checks, with a twin that must fail). `scripts/power_breakdown.py OUT` splits a sign-off power run by kind and unit, and `signoff run signoff/power_steady/LEVEL.toml --only power --out DIR` measures the steady workload (its top configuration names the partition's steady figure, which must follow the partition's layout).
-- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran last on run R24's layouts, in 5 minutes, and wrote every view, Liberty without power; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
+- `make` (`make handoff`) builds both levels and then runs `make handoff-views`, which writes the hand-off views from the results that exist into `build/handoff/LEVEL/` and fails if any view cannot be written. It ran last in run R27 on run R26's layouts, in 9 minutes, and wrote every view, Liberty without power; with no fill above TopMetal1, the top's LEF obstructs no TopMetal2.
 
 | view | file | written by |
 |---|---|---|
