@@ -38,7 +38,7 @@ The power changes (plan, Ring read and Clock gating) were reviewed the same way,
      - After an odd number of pushes a core reset alone made the core take the held word again, and a ring reset alone made it execute a write of reset values; a push during core reset overwrote held data.
      - serious
      - Toggle handshakes with held data; a reset never clears the other domain's flops; each side masks its detector while the other domain is in reset; transfers during core reset or while busy are refused with err; each reset lasts at least four ``ring_clk`` cycles.
-     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err); ``signoff`` crossings, passing at both levels in runs R12, R15 and R16.
+     - Testbench runs ``sweep_core`` and ``sweep_ring`` (each reset alone at every ring cycle of a push and its reply), ``resets`` (both together at minimum length from a random state) and ``ring`` (pushes and core writes during core reset answered with err), ``holds`` (a late response is given to no refused frame; fault ``late_response_taken``); ``signoff`` crossings, passing at both levels in runs R12, R15 and R16.
    * - R5
      - Two queue macros left a strip of 33 to 63 um in a 210 um band, where about 600 scan flops, the ring slave and hold cells needed 85 to 161% of the 50% budget.
      - serious

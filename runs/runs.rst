@@ -115,4 +115,5 @@ R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        --        --      
 R26    iguazu_ttd   8, 3,276.0 x 1,995.84     sign-off        +0.28     0.00       +0.116     --        --     second start at 1030ec6: FAIL, 30 passed, levels failed (partition run predates the RTL guard); 261.67 mW
 R27    ttd_channel  8, R26's layout             sign-off        +0.22     0.00       +0.045     0         0      at 066b312 on R26's build; SIGNOFF PASS, 30 passed; figures = R26
 R27    iguazu_ttd   8, R26's layout             sign-off        +0.28     0.00       +0.116     0         0      at 066b312 on R26's build; SIGNOFF PASS, 31 passed (second run; first: stale pending row)
+R28    iguazu_ttd   8, R26's layout           bench, faults   --        --         --         --        --     held-read run catches a late response given to a refused frame; faults 8 of 8
 =====  ===========  ========================  ==============  ========  =========  =========  ========  =====  ============================================

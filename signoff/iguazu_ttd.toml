@@ -128,6 +128,10 @@ patch = "tests/faults/hop_not_counted.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/late_response_taken.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/push_taken_in_underrun.patch"
 fails = "bench"
 

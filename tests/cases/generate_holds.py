@@ -8,14 +8,27 @@ from pathlib import Path
 CASES = Path(__file__).resolve().parent
 sys.path.insert(0, str(CASES))
 
-from generate import (CMD, CORE, ENABLE, FLAG_THROUGH_RESET, FLAGS, GAIN, MODE_RANDOM, RESET_MIN_PS,  # noqa: E402
-                      RING, RING_NS, STATE, Case, channel_delays, chain, crossings, model,
-                      random_params)
+from generate import (CMD, CORE, ENABLE, FLAG_THROUGH_RESET, FLAGS, GAIN, ID, MODE_RANDOM,  # noqa: E402
+                      RESET_MIN_PS, RING, RING_NS, RING_STATUS, STATE, Access, Case, Frame,
+                      channel_delays, chain, crossings, model, random_params)
 
 EPOCH_LEAD = 30
 RING_PS = int(RING_NS * 1000)
 THROUGH_GAIN = 0x1234
 THROUGH_END = 2500               # core cycles after the second epoch, past the ring resets' frames
+
+LATE_PAUSE_PS = 2_000_000        # clk stopped for 40 ring cycles, from B3 of a held write
+# Ring cycles from B0 of a held write to B0 of the core read that its response must pass by.
+# The response arrives 47 ring cycles after B0 of the held write at every ring phase (seeds 1
+# to 60). The read is refused at its B2 and its reply is decided as its B3 leaves; with the
+# ring side's in_waiting kept after its frame (tests/faults/late_response_taken.patch), the
+# response was given to the read when it arrived from B0 + 2 to B0 + 9 of the read (offsets
+# 38 to 45 caught it, 35 to 37 and 46 did not, in a case of one point at seeds 1, 7, 13
+# and 29). The three offsets put the arrival at B0 + 7, + 5 and + 3, each of which caught
+# it alone, so that one of them still catches it if the arrival moves by five cycles earlier
+# or six later.
+LATE_READ_OFFSETS = (40, 42, 44)
+LATE_GAINS = (0x3A01, 0x3A02, 0x3A03)
 
 # A frame for the slave itself whose bytes, taken from its B0 on, would write 0x000000C9 to
 # GAIN: 00 (hop count 0), 00 (write), 0C (GAIN), C9 00 00 00 (data), 5A (status byte)
@@ -77,6 +90,37 @@ def through_reset(case, data, length, taken_at_release=None):
         frame.flags |= FLAG_THROUGH_RESET
     case.poll()
     case.read(GAIN, expect=THROUGH_GAIN)
+
+
+def late_responses(case, start):
+    """Each point: a write of GAIN is held back by stopping clk, so that its frame leaves with
+    err and its response arrives while a later core read passes. That read is refused at its
+    B2, as the write is still outstanding, and its reply must be err with no data: the response
+    belongs to no frame on the ring (interface specification, Control ring; plan, Clock-domain
+    crossings). Should the response come before B2, the read is taken and acknowledged with ID.
+    The write still takes effect, and the transfer ends."""
+    id_value = model.ID_BASE + case.frac_bits
+    for offset, data in zip(LATE_READ_OFFSETS, LATE_GAINS):
+        case.at(start)
+        held = Frame(model.ring_frame(0, False, GAIN, data))
+        held.expect = model.ring_reply(held.data, model.RING_ERR)
+        case.place(held)
+        late = case.ticks_to_cycles(case.last_start + 5)[1] + 12
+        case.phase.accesses.append(Access("write", held.window[0], late, GAIN, data))
+        case.wait_ring(3)
+        case.pause(LATE_PAUSE_PS)
+        case.wait_ring(offset - 4)
+        passing = Frame(model.ring_frame(0, True, ID))
+        passing.expect = model.ring_reply(passing.data, model.RING_ERR)
+        passing.alternate = model.ring_reply(passing.data, model.RING_ACK, id_value)
+        case.place(passing)
+        if case.last_start != offset:
+            raise ValueError(f"holds: read placed {case.last_start} ring cycles after the held "
+                             f"write, not {offset}")
+        case.wait_ring(30)
+        case.read(RING_STATUS, expect=0)
+        case.read(GAIN)
+        start = case.after(20)
 
 
 def holds_case():
@@ -151,8 +195,12 @@ def holds_case():
                   taken_at_release=4)
     through_reset(case, [0x37] + list(range(0x61, 0x68)) + GAIN_WRITE_BYTES, 16,
                   taken_at_release=8)
-    case.at(second + THROUGH_END)
-    case.end(second + THROUGH_END + 100)
+
+    # PHASE 1, continued: responses that arrive while a refused frame passes
+    late_responses(case, second + THROUGH_END)
+    finish = case.after(40)
+    case.at(finish)
+    case.end(finish + 100)
     return case
 
 

@@ -12,6 +12,8 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
 
 Run R27 (`runs/r27_signoff_at_head.rst`) signed off run R26's layouts at the present RTL: both levels' whole `signoff run` at commit 066b312, on the build that run R26 made from an empty build folder at commit 143a5eb with `make signoff` (`runs/r26_ring_reset.rst`). Run R26's top carries the ring slave's repair: a byte is a B0 only after a cycle with `ring_in_frame` low, seen through a ring reset. The RTL differs from 143a5eb only in the partition's held-word assertion, which waits for the reset and is not synthesized. Synthesis of 143a5eb repeats run R26's netlists byte for byte; at the present RTL the top's netlist is the same, and the partition's has the same 31,794 cells but for two buffers of another size and 623 instances under other names. A build from an empty folder at the present commit therefore lays both levels out again, and that build has not been made or signed off.
 
+Run R28 (`runs/r28_late_response.rst`) changed only the bench's held-read case and the top's list of faults: the held-read run now catches a late transfer response given to a frame that was refused while the transfer was outstanding (`tests/faults/late_response_taken.patch`, which every run of the bench passed before). At the present commit `signoff run --only lock,design,bench,coverage,mutants,faults` passes at the top (faults 8 of 8) and `--only lock,design,bench,coverage,mutants` at the partition, and `make partition-compare` passes; the whole `signoff run` of either level, the top's gatesim of the new held-read run among it, has not been made at the present commit.
+
 - `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.223 ns, hold +0.045 ns at fast, recovery +1.993 ns on the 3.5 ns reset budget, port-register skew 0.350 ns, 54.661 mW).
 - `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.285 ns, hold +0.116 ns at fast, lvs, drc (590 rules), routing, antenna, ir (VDD 0.228%, VSS 0.273%), gatesim 24 of 24, mutants, faults 7 of 7, goals, levels, 261.67 mW).
 - Own checks: every one passes and every twin fails (flat timing, the corridor coupling, the top's floorplan check on its final layout, the clock reports, the scan shift and four-state simulations, the target checks and the partition comparison). They ran by hand, one at a time with the `Makefile`'s targets, beside the top's sign-off; the top's target checks read the report of the top's first run at 066b312, which differed from the passing one only in `levels`. Flat timing of both final netlists: setup +0.223 ns, hold +0.045 ns at fast (the partition's own figure), +1.915 ns of setup and +0.074 ns of hold across the partition boundary, reset recovery into the partitions +2.283 ns.
@@ -52,7 +54,7 @@ RTL freeze: the RTL is frozen at commit cc62a8d; the beam unit's copies of the a
 
 ## Open
 
-- The signed-off layouts are run R26's, built at commit 143a5eb; a build of the present commit from an empty folder lays the partition out from a slightly different netlist (Status) and has not been signed off.
+- The signed-off layouts are run R26's, built at commit 143a5eb; a build of the present commit from an empty folder lays the partition out from a slightly different netlist (Status) and has not been signed off. Run R27's whole sign-off is at commit 066b312; the bench case and the fault that run R28 added have run only in the partial sign-off runs of run R28.
 - The partition's timing view gives the top its requirement at `rst_n` without the SDC's derates, 0.34 ns easier than the partition's own timing (run R24), so only flat timing judges the reset paths into the partitions (run R26: +2.283 ns into `u_channel3`); the view's other input arcs were not compared with the partition's own timing.
 - The top's flow result before its ECO rounds breaks the electrical limits (run R26: 6 pins up to 0.33 pF against 0.30 pF; run R20: 24 pins over the slew limit, 11 over the capacitance limit); the first ECO round meets them. The long-net diodes are legalized away from their gates where the band is full, and the flow's repair counts each diode as a load against the fan-out limit, which sign-off does not; five trials at global routing in run R20 did not bring the flow's result within the limits (`runs/r20_release_1_3.rst`).
 - Nine nets failed the antenna ratio after the top's detailed routing in run R26 (runs R19 and R20: nine); the first ECO round's two repair rounds cleared them.
