@@ -12,7 +12,7 @@ The picture is drawn by `scripts/floorplan_picture.py` from both levels' final d
 
 Run R27 (`runs/r27_signoff_at_head.rst`) signed off run R26's layouts at the present RTL: both levels' whole `signoff run` at commit 066b312, on the build that run R26 made from an empty build folder at commit 143a5eb with `make signoff` (`runs/r26_ring_reset.rst`). Run R26's top carries the ring slave's repair: a byte is a B0 only after a cycle with `ring_in_frame` low, seen through a ring reset. The RTL differs from 143a5eb only in the partition's held-word assertion, which waits for the reset and is not synthesized. Synthesis of 143a5eb repeats run R26's netlists byte for byte; at the present RTL the top's netlist is the same, and the partition's has the same 31,794 cells but for two buffers of another size and 623 instances under other names. A build from an empty folder at the present commit therefore lays both levels out again, and that build has not been made or signed off.
 
-Run R28 (`runs/r28_late_response.rst`) changed only the bench's held-read case and the top's list of faults: the held-read run now catches a late transfer response given to a frame that was refused while the transfer was outstanding (`tests/faults/late_response_taken.patch`, which every run of the bench passed before). At the present commit `signoff run --only lock,design,bench,coverage,mutants,faults` passes at the top (faults 8 of 8) and `--only lock,design,bench,coverage,mutants` at the partition, and `make partition-compare` passes; the whole `signoff run` of either level, the top's gatesim of the new held-read run among it, has not been made at the present commit.
+Run R28 (`runs/r28_late_response.rst`) changed only the bench's held-read case and the top's list of faults: the held-read run catches a late transfer response given to a frame that was refused while the transfer was outstanding (`tests/faults/late_response_taken.patch`). At the present commit `signoff run --only lock,design,bench,coverage,mutants,faults` passes at the top (faults 8 of 8) and `--only lock,design,bench,coverage,mutants` at the partition, and `make partition-compare` passes; the whole `signoff run` of either level, the top's gatesim of the new held-read run among it, has not been made at the present commit.
 
 - `ttd_channel`: `SIGNOFF PASS ttd_channel: 30 passed` (setup +0.223 ns, hold +0.045 ns at fast, recovery +1.993 ns on the 3.5 ns reset budget, port-register skew 0.350 ns, 54.661 mW).
 - `iguazu_ttd`: `SIGNOFF PASS iguazu_ttd: 31 passed` (setup +0.285 ns, hold +0.116 ns at fast, lvs, drc (590 rules), routing, antenna, ir (VDD 0.228%, VSS 0.273%), gatesim 24 of 24, mutants, faults 7 of 7, goals, levels, 261.67 mW).
